@@ -71,3 +71,9 @@ min = 4
 figure = "step_loop_cycles"   # cycles of a step beyond its column cycles
 value = "bench_step_cycles - 256 / bench_lanes"
 max = 11
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"   # 1929.12 x 1285.20 um, fixed at RTL freeze: 53 % starting utilization, 1.5 : 1
+min = 2479300
+max = 2479310
