@@ -13,9 +13,9 @@ set_max_delay 30.0 -from [get_ports {scan_en scan_mode}]
 
 # APB CROSSING
 # The APB request registers reach the register clock-gate enables in u_regs through 25 gates of address decode.
-# Sign-off at maximum RC found these paths up to 0.8 ns slower than the flow's estimate, so the flow repairs
-# them to a bound 0.8 ns inside the 8.51 ns that func.sdc sets.
-set_max_delay 7.7 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+# With the fitted wire estimate, these paths still read up to 0.36 ns kinder at global route than at sign-off on
+# run 10's layout (0.16 ns spread), so the flow repairs them to a bound 0.4 ns inside the 8.51 ns of func.sdc.
+set_max_delay 8.11 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 
 # SLEW TARGET
 # Weak gates on long nets were 0.6 ns slower after extraction at maximum RC than at global route, so the flow

@@ -233,8 +233,12 @@ Floorplan
 
 Starting utilization is (synthesized standard-cell area with scan flops plus
 macro area) / core area. The outline was fixed at RTL freeze (commit
-27a2116) from the synthesis of that RTL, as ``flow/scripts/outline.tcl``
-computes it and the floorplan log of run 10 reports it:
+27a2116) from the synthesis of that RTL, and the flow's settings now give the
+die and core as fixed values (``DIE_AREA`` and ``CORE_AREA``), so a later
+synthesis cannot move them. The floorplan and scan target check
+(``scripts/check_targets.tcl``) computes the starting utilization of the
+synthesized netlist against the fixed core in every run and fails outside
+53 +- 1 %. The derivation, from the floorplan log of run 10:
 
 .. list-table::
    :header-rows: 1

@@ -24,10 +24,17 @@ export ABC_CLOCK_PERIOD_IN_PS = 8510
 export POST_SYNTH_TCL = flow/scripts/scan_replace.tcl
 
 # FLOORPLAN
-export PRE_FLOORPLAN_TCL = flow/scripts/outline.tcl
+# The outline was fixed at RTL freeze (plan, floorplan section): 53 % starting utilization at an aspect of 1.5,
+# with margins of 21 sites and three rows, and the core in whole rows and sites.
+export DIE_AREA = 0 0 1929.12 1285.2
+export CORE_AREA = 10.08 11.34 1919.04 1273.86
 export MAKE_TRACKS = flow/scripts/tracks.tcl
 export FASTROUTE_TCL = flow/scripts/layers.tcl
 export MIN_ROUTING_LAYER = Metal2
+# Placement and global-route estimates use per-layer values fitted to sign-off's extraction of run 10's layout
+# at each corner, and the final extraction reads the kit's rules, as sign-off does.
+export LAYER_PARASITICS_FILE = flow/scripts/set_rc.tcl
+export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export MAX_ROUTING_LAYER = TopMetal1
 # ABC's buffers are already gone after synthesis. This setting also skips the floorplan's timing repair, which
 # would resize cells after the core was sized.
@@ -54,15 +61,15 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clusteri
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
 export REPAIR_SDC_FILE = constraints/flow.sdc
-# Sign-off of the first layout found setup up to 0.85 ns and hold up to 0.11 ns worse than the global-route
-# estimate, and SRAM input slews past their 0.6 ns limit, so repair aims beyond the limits.
-export HOLD_SLACK_MARGIN = 0.15
-export SETUP_SLACK_MARGIN = 0.25
+# With the fitted estimate, hold at the fast corner read 0.01 ns kinder than sign-off on average at the SRAM
+# inputs, with a spread of 0.03 ns and up to 0.1 ns on single nets (run 13 record), so hold repair aims at 0.1 ns.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.1
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = flow/scripts/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/scripts/post_grt.tcl
 export POST_DETAIL_ROUTE_TCL = flow/scripts/post_drt.tcl
 

@@ -52,16 +52,21 @@ route: cts
 gds: route
 	$(flow_make) finish
 
-# SETUP ECO
-# A scripted setup repair of the routed layout, written as its own variant. Sign-off reads the base variant,
-# which meets timing without it.
+# TIMING ECO
+# Hold at fast and setup at slow repaired on the routed layout, with the extraction that sign-off reads, written
+# as a variant of its own that continues from the source variant's 6_final.odb.
+ECO_VARIANT ?= eco
+ECO_HOLD_MARGIN ?= 0.05
+ECO_SETUP_MARGIN ?= 0.1
 eco_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/flow \
-  FLOW_VARIANT=eco NUM_CORES=$(FLOW_CORES)
-eco_results = build/flow/results/ihp-sg13g2/huahine_sss/eco
+  FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_CORES)
+eco_results = build/flow/results/ihp-sg13g2/huahine_sss/$(ECO_VARIANT)
 
 eco: gds
 	mkdir -p $(eco_results)
-	ECO_SOURCE_DIR=$(flow_results) $(eco_make) run RUN_SCRIPT=flow/scripts/eco_setup.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(flow_results)/1_2_yosys.v $(flow_results)/1_synth.odb $(eco_results)/
+	ECO_SOURCE_DIR=$(flow_results) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  $(eco_make) run RUN_SCRIPT=flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(eco_make) do-6_report do-gds
 
 # STITCHED NETLIST
@@ -107,3 +112,13 @@ signoff: gds stitched
 # IR-DROP FEED POINTS
 power-sources:
 	ODB=$(flow_results)/6_final.odb OUT=signoff/huahine_sss.power.toml openroad -no_init -exit scripts/power_sources.tcl
+
+# WIRE ESTIMATE
+# Per-layer resistance and capacitance fitted to a sign-off run's extraction of the routed layout. The result,
+# flow/scripts/set_rc.tcl, is committed, and is fitted again only when the routing changes character.
+RC_SPEF ?= build/signoff/full/parasitics/typ_1p20V_25C.spef
+RC_LABEL ?= run 10 layout (routed DEF) and its run 11 sign-off extraction
+rc-fit:
+	$(PYTHON) scripts/fit_rc.py --def $(flow_results)/6_final.def --spef $(RC_SPEF) --label "$(RC_LABEL)" --out flow/scripts/set_rc.tcl
+
+.PHONY: rc-fit

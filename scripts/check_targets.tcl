@@ -7,8 +7,6 @@ proc expect {condition message} {
 }
 
 # DATABASES
-set floorplan_db [odb::dbDatabase_create]
-odb::read_db $floorplan_db $::env(RESULTS_DIR)/2_floorplan.odb
 set placed_db [odb::dbDatabase_create]
 odb::read_db $placed_db $::env(RESULTS_DIR)/3_place.odb
 set block [[$placed_db getChip] getBlock]
@@ -17,18 +15,40 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # UTILIZATION
-# Cells with their scan flops and the SRAMs, over the core, as the floorplan stage left them.
-set floorplan_block [[$floorplan_db getChip] getBlock]
-set area 0.0
-foreach inst [$floorplan_block getInsts] {
+# The frozen netlist's cells with their scan flops, every tie load counted as a tie cell of its own, and the
+# SRAMs, over the frozen core, as the plan derives the outline.
+set synth_db [odb::dbDatabase_create]
+odb::read_db $synth_db $::env(RESULTS_DIR)/1_synth.odb
+set synth_block [[$synth_db getChip] getBlock]
+set tie_cells [list [lindex $::env(TIEHI_CELL_AND_PORT) 0] [lindex $::env(TIELO_CELL_AND_PORT) 0]]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$synth_block getInsts] {
   set master [$inst getMaster]
-  set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set copies 1
+  if {[$master getName] in $tie_cells} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set copies [expr {max(1, [llength [[$iterm getNet] getITerms]] - 1)}]
+      }
+    }
+  }
+  set cell_area [expr {$cell_area + $copies * $area}]
 }
-set floorplan_core [$floorplan_block getCoreArea]
-set utilization [expr {100.0 * $area / ([$floorplan_core dx] * double([$floorplan_core dy]))}]
-expect {abs($utilization - 53.0) <= 1.0} [format "floorplan utilization %.2f %%, 53 +- 1 %% expected" $utilization]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+utl::report [format "Starting utilization: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, %.2f %%" \
+  $cell_area $macro_area [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $utilization]
+expect {abs($utilization - 53.0) <= 1.0} [format "starting utilization %.2f %%, 53 +- 1 %% expected" $utilization]
 
 # OUTLINE
+set frozen [lmap value $::env(DIE_AREA) {expr {round($value * $dbu)}}]
+expect {$frozen eq [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]} "die differs from the frozen outline $::env(DIE_AREA)"
 set aspect [expr {double([$die dx]) / [$die dy]}]
 expect {abs($aspect - 1.5) <= 0.0075} [format "outline aspect %.4f, 1.5 expected" $aspect]
 

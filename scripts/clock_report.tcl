@@ -15,15 +15,9 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
 # PARASITICS
-# The flow's extraction rules give nominal RC. They are scaled by 11 % to the sign-off's maximum RC at the slow
-# corner and its minimum RC at the fast one.
-set rc_factor [dict get {slow 1.11 fast 0.89} $corner]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-adjust_rc -res_factor $rc_factor -cc_factor $rc_factor -gndc_factor $rc_factor
-set spef $::env(RESULTS_DIR)/clock_report_$corner.spef
-write_spef $spef
-read_spef $spef
+source flow/scripts/extract.tcl
+write_corner_spefs $::env(RESULTS_DIR)/clock_report $corner
+read_spef $::env(RESULTS_DIR)/clock_report_$corner.spef
 
 # SINKS
 # Every register clock pin that the clock reaches, SRAM clock pins included, at the rising edge with the late

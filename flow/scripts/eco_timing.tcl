@@ -1,16 +1,28 @@
-# Setup ECO on a routed layout. The result is this variant's 6_1_fill.odb, from which the flow's own final
-# report and GDS steps continue.
+# Timing ECO on a routed layout, with the extraction that sign-off reads. The result is this variant's
+# 6_1_fill.odb, from which the flow's own final report and GDS steps continue.
 
 # SESSION
-# Nets that the repair changes get placement estimates, so the flow's constraints with their tighter bound on
-# the APB crossing stand in for the sign-off's maximum RC.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE_DIR)/6_final.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(REPAIR_SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+
+# PARASITICS
+# Every routed net carries the kit's extraction at its corner. Nets that the repair creates or changes get the
+# fitted estimate.
+source flow/scripts/extract.tcl
+write_corner_spefs $::env(RESULTS_DIR)/eco_before {slow fast}
+read_spef -corner slow $::env(RESULTS_DIR)/eco_before_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/eco_before_fast.spef
+utl::report "ECO before:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay min -group_path_count 5 -format end
 
 # STARTING POINT
 set block [ord::get_db_block]
@@ -21,17 +33,15 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 remove_fillers
-set_routing_layers -signal Metal2-TopMetal1
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+source flow/scripts/layers.tcl
+source flow/scripts/route_layers.tcl
 global_route -start_incremental
-estimate_parasitics -placement
-report_worst_slack -max
-repair_timing -setup -setup_margin 0.1 -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+repair_timing -setup -setup_margin $setup_margin -verbose
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+check_placement
 source flow/scripts/supplies.tcl
-report_worst_slack -max
 
 # CHANGED NETS
 # Every net on a cell that is new, resized or moved loses its wires and is routed again.
@@ -63,6 +73,16 @@ if {[repair_antennas]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 }
 check_antennas
+source flow/scripts/post_drt.tcl
+
+# AFTER
+write_corner_spefs $::env(RESULTS_DIR)/eco_after {slow fast}
+read_spef -corner slow $::env(RESULTS_DIR)/eco_after_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/eco_after_fast.spef
+utl::report "ECO after:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay min -group_path_count 5 -format end
 
 # FINISH
 filler_placement $::env(FILL_CELLS)
