@@ -2,20 +2,22 @@ PYTHON ?= /usr/bin/python3
 CONFIG := signoff/huahine_sss.toml
 export NUM_CORES ?= 8
 
-.PHONY: test ci cases check-cases function early xcheck xcheck-fault
+.PHONY: test ci cases check-cases function early xcheck xcheck-fault arraytest arraytest-fault
 
 # CONTINUOUS INTEGRATION
 test: ci
 
-ci: check-cases function ci-flow early targets xcheck
+ci: check-cases function arraytest proofs ci-flow early targets xcheck
 
 # MODEL AND CASES
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
+	$(PYTHON) model/gen_array.py --out tests/cases
 
 check-cases:
 	rm -rf build/cases-check
 	$(PYTHON) model/gen_cases.py --out build/cases-check
+	$(PYTHON) model/gen_array.py --out build/cases-check
 	diff -r tests/cases build/cases-check
 
 # SIGN-OFF GROUPS RUN IN CI
@@ -26,6 +28,7 @@ early: place-gp
 	signoff run $(CONFIG) --early $(GP_ODB) --out build/signoff/early
 
 include flow/flow.mk
+include flow/views.mk
 
 # OWN CHECKS
 xcheck:
@@ -36,3 +39,26 @@ xcheck-fault:
 	! tests/xcheck/run.sh build/xcheck-fault +skip_rst_n
 
 include tests/scan/scan.mk
+
+# SRAM PRODUCTION PATTERN
+arraytest:
+	$(PYTHON) tests/arraytest/measure.py --out build/arraytest --faults 16
+
+# The same measurement of a pattern that never selects set 21 must fail.
+arraytest-fault:
+	! $(PYTHON) tests/arraytest/measure.py --out build/arraytest-fault --leave-out 21
+
+include scripts/checks.mk
+
+# MUTANT EQUIVALENCE PROOFS
+# BUSY does not depend on valid_q[4], and the slave's QUEUED state answers like IDLE for an APB4 master.
+proofs:
+	tests/proofs/run.sh build/proofs/busy tests/proofs busy
+	tests/proofs/run.sh build/proofs/queued tests/proofs queued
+
+# Each proof with a deliberate error in its properties must fail.
+proofs-fault:
+	! tests/proofs/run.sh build/proofs-fault/busy tests/proofs/fault busy
+	! tests/proofs/run.sh build/proofs-fault/queued tests/proofs/fault queued
+
+.PHONY: proofs proofs-fault

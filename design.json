@@ -29,7 +29,7 @@
   "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "huahine_sss_tb",
-    "files": ["tb/huahine_sss_tb.sv"],
+    "files": ["tb/apb4_port_rules.sv", "tb/huahine_sss_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
@@ -43,7 +43,8 @@
       "+test=ring",
       "+test=probe",
       "+test=apb",
-      "+test=resets"
+      "+test=resets",
+      "+test=arraytest"
     ]
   },
   "spec": "doc/interface.rst",

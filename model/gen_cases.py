@@ -57,6 +57,8 @@ CALL_SWEEP_BOTH_RESETS = 3
 CALL_REPEAT_AFTER_COMPUTE_RESET = 4
 CALL_REPEAT_AFTER_APB_RESET = 5
 CALL_FIRST_ACCESS_AFTER_RESET = 6
+CALL_RESET_TIMING = 7
+CALL_RESET_BYPASS = 8
 
 # Steps past the halt target that the bench may see before RUN = 0 lands
 WINDOW = 4
@@ -158,20 +160,27 @@ class Case:
         fields = list(fields) + [0] * (FIELDS - len(fields))
         self.ops.append([f & 0xFFFFFFFF for f in fields])
 
-    def write(self, address, data, strobe=0xF):
+    # A transfer follows the previous one back to back (apb_psel stays high), or after 1 + idle cycles
+    def spacing(self, chained, idle):
+        if chained or idle:
+            assert self.ops and self.ops[-1][0] & 0xFF in (OP_WRITE, OP_READ), "spacing needs a transfer before it"
+            assert not (chained and idle) and 0 <= idle < 256
+        return int(chained) << 13 | idle << 16
+
+    def write(self, address, data, strobe=0xF, chained=False, idle=0):
         if address & 0xFFFC == hm.CTRL and data & 2 & hm.byte_mask(strobe):
             self.uncertain = False
         error = self.model.write(address, data, strobe)
-        self.op(OP_WRITE | strobe << 8 | int(error) << 12, address, data)
+        self.op(OP_WRITE | strobe << 8 | int(error) << 12 | self.spacing(chained, idle), address, data)
         return error
 
-    def read(self, address):
+    def read(self, address, chained=False, idle=0):
         offset = address & 0xFFFC
         if self.uncertain:
             assert offset not in (hm.STATUS, hm.STEP_COUNT) and not hm.STATE <= offset < hm.STATE + 64, \
                 "this register depends on where the last run halted"
         data, error, mask = self.model.read(address)
-        self.op(OP_READ | int(error) << 12, address, data, mask)
+        self.op(OP_READ | int(error) << 12 | self.spacing(chained, idle), address, data, mask)
 
     def call(self, routine):
         self.op(OP_CALL, routine)
@@ -802,7 +811,27 @@ def apb():
         assert case.model.regs[hm.LINE_END + 4 * k] == before
         case.read(hm.LINE_END + 4 * k)
 
-    # coefficient words put together from partial writes
+    # back-to-back transfers with apb_psel held high, then idle gaps of several cycles
+    holds = [hm.HOLD + 4 * c for c in range(16)]
+    case.write(holds[0], rng.getrandbits(32))
+    for address in holds[1:]:
+        case.write(address, rng.getrandbits(32), rng.randrange(1, 16), chained=True)
+    for address in holds:
+        case.read(address, chained=True)
+    case.write(hm.LINE_END + 8, 0x200, chained=True)
+    case.read(hm.HWCFG, chained=True)
+    assert case.write(hm.STEP_COUNT, rng.getrandbits(32), chained=True)
+    case.read(hm.COEF_BASE + 0x40, chained=True)
+    case.write(hm.PROBE_MASK, rng.getrandbits(32), chained=True)
+    case.read(hm.PROBE_MASK, chained=True)
+    case.read(0x0104, chained=True)
+    case.write(hm.CTRL, 0, chained=True)
+    for gap in [1, 2, 3, 5, 8, 2]:
+        address = rng.choice(holds)
+        case.write(address, rng.getrandbits(32), idle=gap)
+        case.read(address, idle=gap)
+
+    # coefficient words put together from partial writes, some of them back to back
     for set_index in range(2):
         matrix = random_matrix(rng, range(12), range(12, 16), gain=0.9)
         for column in range(16):
@@ -814,8 +843,8 @@ def apb():
                     case.write(address, word)
                 elif style == 1:
                     case.write(address, rng.getrandbits(32), 0xF)
-                    case.write(address | 2, word & 0x0000FFFF | rng.getrandbits(16) << 16, 0x3)
-                    case.write(address | 1, word & 0xFFFF0000 | rng.getrandbits(16), 0xC)
+                    case.write(address | 2, word & 0x0000FFFF | rng.getrandbits(16) << 16, 0x3, chained=True)
+                    case.write(address | 1, word & 0xFFFF0000 | rng.getrandbits(16), 0xC, chained=True)
                 elif style == 2:
                     for byte in range(4):
                         lane = 0xFF << 8 * byte
@@ -925,6 +954,8 @@ def resets():
     case.call(CALL_REPEAT_AFTER_COMPUTE_RESET)
     case.call(CALL_REPEAT_AFTER_APB_RESET)
     case.call(CALL_FIRST_ACCESS_AFTER_RESET)
+    case.call(CALL_RESET_TIMING)
+    case.call(CALL_RESET_BYPASS)
 
     # the coefficient sets survived all of it
     for address in every:

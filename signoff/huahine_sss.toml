@@ -43,10 +43,30 @@ scheme = "qualified"
 from = ["u_apb_cdc.response_error", "u_apb_cdc.response_data"]
 reason = "response hold registers, loaded before the acknowledge rises and stable while the synchronized acknowledge is high"
 
+[[rebuilt]]
+committed = "views/huahine_sss.lef"
+built = "build/views/huahine_sss.lef"
+
+[[rebuilt]]
+committed = "views/huahine_sss_*.lib"
+built = "build/views/huahine_sss_*.lib"
+
 [[fault]]
 patch = "tests/faults/history_not_sticky.patch"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/request_not_rearmed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/apb_pready_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/apb_pslverr_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/apb_request_changed.patch"
 fails = "bench"

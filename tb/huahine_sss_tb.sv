@@ -44,6 +44,8 @@ module huahine_sss_tb;
   localparam int CALL_REPEAT_AFTER_COMPUTE_RESET = 4;
   localparam int CALL_REPEAT_AFTER_APB_RESET = 5;
   localparam int CALL_FIRST_ACCESS_AFTER_RESET = 6;
+  localparam int CALL_RESET_TIMING = 7;
+  localparam int CALL_RESET_BYPASS = 8;
 
   // REGISTERS
   localparam logic [15:0] HWCFG = 16'h0000;
@@ -132,6 +134,20 @@ module huahine_sss_tb;
     .scan_mode(scan_mode),
     .scan_in(scan_in),
     .scan_out(scan_out)
+  );
+
+  apb4_port_rules u_apb4_port_rules (
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_pstrb(apb_pstrb),
+    .apb_pprot(apb_pprot),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr)
   );
 
   // CASE TABLES
@@ -445,11 +461,29 @@ module huahine_sss_tb;
   end
 
   // APB CLOCK PROCESS
+  // The gap is the number of edges with apb_psel low between a completing edge and the next setup phase, so 0 is a
+  // back-to-back transfer. A setup phase at the first edge after apb_rst_n rises is counted apart.
+  int apb_gap = -1;
+  int apb_last_gap = -1;
+  int apb_back_to_back = 0;
+  int apb_first_cycle_setups = 0;
+
   initial begin
     forever begin
       @(posedge apb_clk);
-      if (!apb_rst_n) apb_low_edges++;
-      else apb_low_edges = 0;
+      if (!apb_rst_n) begin
+        apb_low_edges++;
+        apb_gap = -1;
+      end else begin
+        if (apb_psel && !apb_penable) begin
+          apb_last_gap = apb_gap;
+          if (apb_gap == 0) apb_back_to_back++;
+          if (apb_low_edges != 0) apb_first_cycle_setups++;
+        end
+        if (apb_psel && apb_penable && apb_pready) apb_gap = 0;
+        else if (!apb_psel && apb_gap >= 0) apb_gap++;
+        apb_low_edges = 0;
+      end
       if (apb_low_edges >= 2 && apb_pready) fail("apb_pready is high in APB reset");
     end
   end
@@ -460,7 +494,7 @@ module huahine_sss_tb;
 
   task automatic apb_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
                               input logic [3:0] strobe, output logic [31:0] read_data, output bit error,
-                              output bit aborted, output int cycles, input bit now = 0);
+                              output bit aborted, output int cycles, input int idle = 1, input bit keep_select = 0);
     while (apb_lock) @(posedge apb_clk);
     apb_lock = 1;
     while (!apb_rst_n) @(posedge apb_clk);
@@ -468,7 +502,7 @@ module huahine_sss_tb;
     error = 0;
     aborted = 0;
     cycles = 0;
-    if (!now) @(negedge apb_clk);
+    repeat (idle) @(negedge apb_clk);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -506,8 +540,9 @@ module huahine_sss_tb;
         end
       end
     end
+    // With keep_select the caller starts the next setup phase at once, so apb_psel stays high
     if (apb_rst_n) @(negedge apb_clk or negedge apb_rst_n);
-    apb_psel = 1'b0;
+    if (!keep_select || aborted || !apb_rst_n) apb_psel = 1'b0;
     apb_penable = 1'b0;
     if (!aborted) last_progress = cycle;
     if (!aborted && !apb_relaxed && cycles > APB_CYCLES_MAX)
@@ -518,30 +553,31 @@ module huahine_sss_tb;
   endtask
 
   task automatic apb_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                           input bit expect_error);
+                           input bit expect_error, input int idle = 1, input bit keep_select = 0);
     logic [31:0] unused;
     bit error;
     bit aborted;
     int cycles;
-    apb_transfer(1, address, data, strobe, unused, error, aborted, cycles);
+    apb_transfer(1, address, data, strobe, unused, error, aborted, cycles, idle, keep_select);
     if (aborted) fail($sformatf("write of %08h to %04h was abandoned", data, address));
     else if (error != expect_error)
       fail($sformatf("write of %08h to %04h strobe %h: pslverr %0d, expected %0d", data, address, strobe, error,
                      expect_error));
   endtask
 
-  task automatic apb_read(input logic [15:0] address, output logic [31:0] data, output bit error);
+  task automatic apb_read(input logic [15:0] address, output logic [31:0] data, output bit error, input int idle = 1,
+                          input bit keep_select = 0);
     bit aborted;
     int cycles;
-    apb_transfer(0, address, 0, 0, data, error, aborted, cycles);
+    apb_transfer(0, address, 0, 0, data, error, aborted, cycles, idle, keep_select);
     if (aborted) fail($sformatf("read of %04h was abandoned", address));
   endtask
 
   task automatic apb_check(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask,
-                           input bit expect_error, input string what);
+                           input bit expect_error, input string what, input int idle = 1, input bit keep_select = 0);
     logic [31:0] data;
     bit error;
-    apb_read(address, data, error);
+    apb_read(address, data, error, idle, keep_select);
     if (error != expect_error)
       fail($sformatf("%s: read of %04h gave pslverr %0d, expected %0d", what, address, error, expect_error));
     else if ((data & mask) != (expected & mask))
@@ -1035,7 +1071,7 @@ module huahine_sss_tb;
       apb_reset_pulse(APB_RESET_MIN);
       apb_relaxed = 1;
       if (lag == 0) begin
-        apb_transfer(1, HOLD + 16'd8, 32'h1_1000, 4'hF, data, error, aborted, cycles, 1);
+        apb_transfer(1, HOLD + 16'd8, 32'h1_1000, 4'hF, data, error, aborted, cycles, 0);
         if (aborted || error) fail("the access in the first cycle after an APB reset failed");
       end else begin
         repeat (lag) @(posedge apb_clk);
@@ -1065,6 +1101,63 @@ module huahine_sss_tb;
     end
     compute_reset_pulse(COMPUTE_RESET_MIN);
     settle(12);
+  endtask
+
+  // Reset release and assertion seen at the ports, with the synchronizers or with their scan bypass. Both resets are
+  // high whenever scan_mode changes, so the reset select cannot glitch.
+  task automatic reset_timing(bit bypass);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int cycles;
+    int setups;
+    int shortest = bypass ? 5 : 7;
+    bit expected;
+    scan_mode = bypass;
+
+    // APB reset: the synchronizer holds the APB side for two more edges after apb_rst_n rises
+    for (int trial = 0; trial < 8; trial++) begin
+      repeat (8) @(posedge apb_clk);
+      #(real'(random_range(0, 19)) + 0.5);
+      setups = apb_first_cycle_setups;
+      apb_reset_pulse(APB_RESET_MIN + random_range(0, 2));
+      apb_relaxed = 1;
+      apb_transfer(1, HOLD + 16'(4 * trial), 32'h2_4000 + trial, 4'hF, data, error, aborted, cycles, 0);
+      apb_relaxed = 0;
+      if (apb_first_cycle_setups != setups + 1)
+        fail($sformatf("scan_mode %0d: no setup phase in the first cycle after apb_rst_n rose", bypass));
+      if (aborted || error)
+        fail($sformatf("scan_mode %0d: the access in the first cycle after an APB reset failed", bypass));
+      else if (cycles < shortest || cycles > shortest + 1)
+        fail($sformatf("scan_mode %0d: the first access after an APB reset took %0d cycles, not %0d or %0d",
+                       bypass, cycles, shortest, shortest + 1));
+      apb_check(HOLD + 16'(4 * trial), 32'h2_4000 + trial, 32'hFFFF_FFFF, 0, "HOLD written right after an APB reset");
+    end
+
+    // compute reset: wave_in_ready falls at once with the bypass, and after the two synchronizer edges without it
+    apb_write(LINE_ENABLE, 32'd1, 4'hF, 0);
+    apb_write(CTRL, 32'd2, 4'hF, 0);
+    settle(6);
+    if (!wave_in_ready) fail("wave_in_ready is low after a start with line pair 0 enabled");
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b0;
+    for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+      @(posedge clk);
+      expected = !bypass && edge_count < 3;
+      if (wave_in_ready != expected)
+        fail($sformatf("scan_mode %0d: wave_in_ready is %0d at clk edge %0d after rst_n fell", bypass, wave_in_ready,
+                       edge_count));
+    end
+    repeat (COMPUTE_RESET_MIN - 3) @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+
+    settle(12);
+    scan_mode = 1'b0;
+    compute_reset_pulse(COMPUTE_RESET_MIN);
+    settle(12);
+    apb_read_settled(HWCFG, data);
   endtask
 
   // CASE FILES
@@ -1101,11 +1194,14 @@ module huahine_sss_tb;
       case (int'(op[103:96]))
         OP_END: return;
         OP_WRITE: begin
-          apb_write(op[79:64], op[63:32], op[107:104], op[108]);
+          apb_write(op[79:64], op[63:32], op[107:104], op[108], transfer_idle(op), ops[pc + 1][109]);
+          check_gap(op, pc);
           pc++;
         end
         OP_READ: begin
-          apb_check(op[79:64], op[63:32], op[31:0], op[108], $sformatf("operation %0d", pc));
+          apb_check(op[79:64], op[63:32], op[31:0], op[108], $sformatf("operation %0d", pc), transfer_idle(op),
+                    ops[pc + 1][109]);
+          check_gap(op, pc);
           pc++;
         end
         OP_LOAD: begin
@@ -1128,6 +1224,8 @@ module huahine_sss_tb;
             CALL_REPEAT_AFTER_COMPUTE_RESET: repeat_after_compute_reset();
             CALL_REPEAT_AFTER_APB_RESET: repeat_after_apb_reset();
             CALL_FIRST_ACCESS_AFTER_RESET: first_access_after_reset();
+            CALL_RESET_TIMING: reset_timing(0);
+            CALL_RESET_BYPASS: reset_timing(1);
             default: fail($sformatf("unknown routine %0d", op[95:64]));
           endcase
           pc++;
@@ -1140,6 +1238,17 @@ module huahine_sss_tb;
     end
   endtask
 
+  // A transfer operation either follows the previous one back to back (bit 109) or after 1 + op[119:112] idle cycles
+  function automatic int transfer_idle(logic [127:0] op);
+    return op[109] ? 0 : 1 + int'(op[119:112]);
+  endfunction
+
+  task automatic check_gap(logic [127:0] op, int pc);
+    if ((op[109] || op[119:112] != 0) && apb_last_gap != transfer_idle(op))
+      fail($sformatf("operation %0d: %0d idle cycles before the setup phase on the port, expected %0d", pc,
+                     apb_last_gap, transfer_idle(op)));
+  endtask
+
   task automatic report_state();
     $display("state: %0d steps marked, %0d beats out, %0d probe words, %0d sets in (%0d beats of the next)",
              markers, beats_seen, probes_seen, sets_sent, set_beats_sent);
@@ -1148,6 +1257,8 @@ module huahine_sss_tb;
   endtask
 
   task automatic finish_run();
+    $display("APB port: %0d back-to-back transfers, %0d setup phases in the first cycle after apb_rst_n",
+             apb_back_to_back, apb_first_cycle_setups);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", errors);
     $finish;

@@ -1,2 +1,0 @@
-source flow/scripts/sram_diodes.tcl
-source flow/scripts/route_layers.tcl

@@ -1,0 +1,8 @@
+module hss_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+  assign gated_clk = clk;
+endmodule
