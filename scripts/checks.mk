@@ -1,0 +1,63 @@
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+.PHONY: antenna antenna-fault worst-paths
+
+# STRICT ANTENNA CHECK
+ANTENNA_GDS ?= build/flow/results/ihp-sg13g2/huahine_sss/base/6_final.gds
+ANTENNA_ODB ?= $(dir $(ANTENNA_GDS))6_final.odb
+ANTENNA_TOP ?= huahine_sss
+ANTENNA_OUT ?= build/antenna
+ANTENNA_THREADS ?= 3
+
+antenna:
+	mkdir -p $(ANTENNA_OUT)
+	$(KLAYOUT_PYTHON) scripts/check_antenna.py --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP) --odb "$(ANTENNA_ODB)" \
+	  --out $(ANTENNA_OUT) --threads $(ANTENNA_THREADS)
+
+# The check on a small layout of four inverters and an SRAM must fail, with status 1 and not an error, on the plate
+# without a diode, on the plate whose diode joins only through Metal3 and on the plate at the SRAM's data input.
+# The smaller plate stands and the diode on Metal2 protects its gate.
+ANTENNA_FAULT_OUT = $(ANTENNA_OUT)-fault
+
+antenna-fault:
+	rm -rf $(ANTENNA_FAULT_OUT)
+	mkdir -p $(ANTENNA_FAULT_OUT)
+	$(KLAYOUT_PYTHON) tests/antenna/fault_layout.py $(ANTENNA_FAULT_OUT)/fault.gds
+	$(KLAYOUT_PYTHON) scripts/check_antenna.py --gds $(ANTENNA_FAULT_OUT)/fault.gds --top TOP \
+	  --out $(ANTENNA_FAULT_OUT) --threads 1 > $(ANTENNA_FAULT_OUT)/check.log; \
+	  status=$$?; cat $(ANTENNA_FAULT_OUT)/check.log; test $$status -eq 1
+	grep -q -E '^OVER .* in case_plate$$' $(ANTENNA_FAULT_OUT)/check.log
+	grep -q -E '^OVER .* in case_diode_above$$' $(ANTENNA_FAULT_OUT)/check.log
+	grep -q -E '^OVER .* in case_sram_input$$' $(ANTENNA_FAULT_OUT)/check.log
+	grep -q -E '^STANDS .* in case_small_plate$$' $(ANTENNA_FAULT_OUT)/check.log
+	! grep -q -E ' in case_diode$$' $(ANTENNA_FAULT_OUT)/check.log
+
+# WORST PATHS BY CLASS
+# A report from a sign-off run's own parasitics, one session for each mode and corner. It fails when a session
+# does not reproduce the run's worst slacks or a class finds no path.
+WORST_SIGNOFF ?= build/signoff/full
+WORST_DB ?= $(firstword $(wildcard $(WORST_SIGNOFF)/layout/final.odb) build/flow/results/ihp-sg13g2/huahine_sss/base/6_final.odb)
+WORST_SPEF_DIR ?= $(WORST_SIGNOFF)/parasitics
+WORST_OUT ?= build/worst-paths
+WORST_SLOW_CORNER ?= slow_1p08V_125C
+WORST_FAST_CORNER ?= fast_1p32V_m40C
+
+worst_session = WORST_MODE=$(1) WORST_CORNER=$(2) WORST_SIDE=$(3) WORST_SIGNOFF=$(WORST_SIGNOFF) WORST_DB=$(WORST_DB) \
+  WORST_SPEF_DIR=$(WORST_SPEF_DIR) WORST_OUT=$(WORST_OUT) \
+  openroad -no_splash -no_init -threads 1 -exit scripts/worst_paths.tcl > $(WORST_OUT)/$(1)_$(2)_$(3).log 2>&1 \
+  || { tail -n 5 $(WORST_OUT)/$(1)_$(2)_$(3).log; exit 1; }
+worst_tables = $(foreach session,func_$(WORST_SLOW_CORNER)_setup func_$(WORST_FAST_CORNER)_hold shift_$(WORST_SLOW_CORNER)_setup \
+  shift_$(WORST_FAST_CORNER)_hold,$(WORST_OUT)/$(session).tsv)
+
+worst-paths:
+	rm -rf $(WORST_OUT)
+	mkdir -p $(WORST_OUT)
+	$(call worst_session,func,$(WORST_SLOW_CORNER),setup)
+	$(call worst_session,func,$(WORST_FAST_CORNER),hold)
+	$(call worst_session,shift,$(WORST_SLOW_CORNER),setup)
+	$(call worst_session,shift,$(WORST_FAST_CORNER),hold)
+	printf 'Class\tMode\tCorner\tCheck\tWorst (ns)\tEndpoints\tBelow margin\tMargin (ns)\tBound (ns)\n' \
+	  > $(WORST_OUT)/summary.tsv
+	cat $(worst_tables) >> $(WORST_OUT)/summary.tsv
+	column -t -s "$$(printf '\t')" $(WORST_OUT)/summary.tsv > $(WORST_OUT)/summary.txt
+	cat $(WORST_OUT)/summary.txt
