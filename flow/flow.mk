@@ -84,17 +84,7 @@ clock-report: gds
 
 # The same report with the skew limit set below any real tree must fail.
 clock-report-fault: gds
-	! CLOCK_CORNER=slow CLOCK_MAX_SKEW_NS=0.01 $(flow_make) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_fault
-
-# HAND-OFF VIEWS
-# Each corner's Liberty is written in a session of its own, since a session with both corners loaded gives the
-# fast view the slow clock-to-output.
-views: gds
-	mkdir -p build/views
-	cp $(flow_results)/6_final.gds build/views/huahine_sss.gds
-	cp $(flow_results)/6_final.v build/views/huahine_sss.v
-	VIEW_CORNER=slow $(flow_make) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_slow
-	VIEW_CORNER=fast $(flow_make) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_fast
+	! CLOCK_CORNER=slow CLOCK_MAX_SKEW_NS=0.01 CLOCK_REPORT_NAME=clock_fault $(flow_make) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_fault
 
 # SIGN-OFF
 # Every check runs even after one has failed, and the target fails if any did.
@@ -107,7 +97,7 @@ signoff: gds stitched
 	$(MAKE) --no-print-directory targets || status=1; \
 	exit $$status
 
-.PHONY: cts route gds eco stitched clock-report clock-report-fault views signoff
+.PHONY: cts route gds eco stitched clock-report clock-report-fault signoff
 
 # IR-DROP FEED POINTS
 power-sources:

@@ -61,7 +61,8 @@ if {[llength [get_pins -quiet -hierarchical */A_CLK]] != 5} {
 }
 
 # RESULT
-set report [open $::env(REPORTS_DIR)/clock_$corner.rpt w]
+set report_name [expr {[info exists ::env(CLOCK_REPORT_NAME)] ? $::env(CLOCK_REPORT_NAME) : "clock_$corner"}]
+set report [open $::env(REPORTS_DIR)/$report_name.rpt w]
 puts $report "Clock insertion and skew at $corner, extracted, from [file tail $database]"
 foreach line $lines {
   puts $report $line
