@@ -121,3 +121,31 @@ R2-2. No requirement was eased for any of them.
      - The compute reset is synchronized on assertion as well as release.
      - Bench run ``resets`` (restart after a mid-run reset is bit-exact);
        recovery and removal timing
+
+Findings from verification
+--------------------------
+
+These came from the testbench work after RTL freeze. The RTL was not changed
+for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V-1
+     - The ring's ready bound protects the reads of the delays in force when a
+       set is taken. Raising the largest enabled delay during a run, with the
+       partner at the ring bound, reads slots that later sets have already
+       overwritten (``DELAY_2`` raised from 20 to 21 at step 80: step 82 beat
+       0 expected line 0 waves -28461 -16964, seen -13564 -1359).
+     - Moderate
+     - Not fixed in the RTL. The interface note allows a delay to be raised
+       only while the solver is halted or before the partner has run ahead
+       of the new bound.
+     - No bench case raises a delay during a run. The failing case was run
+       once as a scratch case and is not part of the bench.

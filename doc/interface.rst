@@ -37,6 +37,15 @@ coefficients. ``apb_rst_n`` takes the APB side into reset at once and is
 released through a two-stage synchronizer. In scan mode (``scan_mode`` = 1)
 both resets come straight from their ports.
 
+With ``scan_mode`` = 0 the APB side leaves reset at the second rising
+``apb_clk`` edge after ``apb_rst_n`` rises, so an access whose setup phase is
+in the first cycle after the release takes 7 or 8 ``apb_clk`` cycles. With
+``scan_mode`` = 1 it takes 5 or 6. With ``scan_mode`` = 0 the compute side
+keeps running until the second rising ``clk`` edge after ``rst_n`` falls and
+is reset at that edge. With ``scan_mode`` = 1 it is reset at once, so
+``wave_in_ready``, ``wave_out_valid`` and ``probe_valid`` are low at the first
+edge.
+
 Minimum reset lengths:
 
 * ``rst_n`` must be held low for at least 8 ``clk`` cycles with ``clk``
@@ -181,9 +190,12 @@ Ports
      - see plan
      - Scan chains 0 to 6 on ``clk``, chain 7 on ``apb_clk``
 
-Every output is driven by a register. Every input except the resets and the
-APB inputs is sampled by a register at the macro edge, so an input is seen by
-the logic one cycle after it is sampled.
+Every output is driven by a register. The gate inputs and the wave data
+(``wave_in_line``, ``wave_in_wave0``, ``wave_in_wave1``) are sampled by a
+register at the macro edge. The resets, the APB inputs and the two handshake
+inputs ``wave_in_valid`` and ``wave_out_ready`` are not: a handshake input
+acts in the cycle it arrives, since a transfer takes place at the edge where
+valid and ready are both high.
 
 Number formats
 --------------
@@ -286,6 +298,14 @@ earlier than the bound alone requires. An inbound beat and a ring read of
 the same slot in the same cycle cannot both happen, because the read waits for
 the set to be complete and the write of a later set into that slot waits for
 the read.
+
+The bound protects the reads of the delays in force when each set was taken.
+A delay may therefore be raised only while the solver is halted
+(``CTRL.RUN`` = 0) or before the partner has run ahead of the new bound. If
+the largest enabled delay is raised during a run with the partner at the
+ring bound, the first steps after the raise read slots that later sets have
+already overwritten, and their incident waves are wrong. Lowering a delay,
+and every change while halted, is safe.
 
 Delay 1 lets a partner's step ``n`` output reach our step ``n+1``. The
 integration notes give the fabric latency that this allows.

@@ -301,4 +301,8 @@ derate and 0.34 ns of capture setup leave about 1.0 ns, so the capture flops
 sit at the pins and nothing else is in that stage. The multiplier tree, the
 40-bit add and the rounding each fit in one stage. APB inputs arrive 9 ns into
 the 20 ns period and APB outputs leave from registers. Wave, gate and probe
-ports are registered at the macro edge.
+outputs leave from registers, and the wave data and gate inputs are captured
+in registers at the macro edge. The two handshake inputs, ``wave_in_valid`` and
+``wave_out_ready``, act in the cycle they arrive (the inbound accept in the
+ring and the output buffer's free flag), so their paths are longer than a
+plain capture.

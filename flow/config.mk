@@ -69,7 +69,7 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = flow/scripts/pre_grt.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/scripts/post_grt.tcl
 export POST_DETAIL_ROUTE_TCL = flow/scripts/post_drt.tcl
 
