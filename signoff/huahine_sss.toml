@@ -1,10 +1,13 @@
 include = ["signoff/huahine_sss.limits.toml", "signoff/huahine_sss.power.toml"]
 design = "design.json"
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/huahine_sss/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/huahine_sss/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/huahine_sss/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/huahine_sss/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/huahine_sss/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/huahine_sss/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
