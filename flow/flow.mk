@@ -87,17 +87,25 @@ clock-report-fault: gds
 	! CLOCK_CORNER=slow CLOCK_MAX_SKEW_NS=0.01 CLOCK_REPORT_NAME=clock_fault $(flow_make) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_fault
 
 # SIGN-OFF
-# Every check runs even after one has failed, and the target fails if any did.
-signoff: gds stitched
+# Every check runs even after one has failed, and the target fails if any did. The views are built first, since
+# sign-off compares the committed abstracts with them.
+signoff: gds stitched views
 	status=0; \
 	signoff run $(CONFIG) --out build/signoff/full -j 6 || status=1; \
 	$(MAKE) --no-print-directory scan-flush NETLIST=$(flow_results)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
+	$(MAKE) --no-print-directory views-check -o views || status=1; \
+	$(MAKE) --no-print-directory antenna ANTENNA_GDS=$(flow_results)/6_final.gds || status=1; \
+	$(MAKE) --no-print-directory worst-paths WORST_SIGNOFF=build/signoff/full || status=1; \
 	exit $$status
 
-.PHONY: cts route gds eco stitched clock-report clock-report-fault signoff
+# The release bars on the same layout: nothing may be open.
+release: signoff
+	signoff run $(CONFIG) --release --out build/signoff/release -j 6
+
+.PHONY: cts route gds eco stitched clock-report clock-report-fault signoff release
 
 # IR-DROP FEED POINTS
 power-sources:
