@@ -62,7 +62,10 @@ def write_deck(out_dir):
 
 
 def run_deck(deck, gds, top, out_dir, threads, timeout):
-    report = os.path.join(out_dir, "antenna.lyrdb")
+    # The deck resolves a relative report path against the layout's folder, so every path is made absolute.
+    deck = os.path.abspath(deck)
+    gds = os.path.abspath(gds)
+    report = os.path.abspath(os.path.join(out_dir, "antenna.lyrdb"))
     log = os.path.join(out_dir, "antenna.log")
     if os.path.exists(report):
         os.remove(report)
