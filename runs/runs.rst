@@ -134,3 +134,63 @@ Runs
      - 0
      - 0
      - 664,087 cell area, 58.7 %
+   * - 13 wire estimate against sign-off (run 10's layout)
+     - 2026-12-24
+     - 629b740
+     - Analysis, no layout
+     - +0.37 (slow, fitted estimate)
+     - 0.00
+     - +0.068 at the ring SRAM (fast, fitted estimate)
+     - 0
+     - not run
+     - not judged
+   * - 14 stricter antenna deck and worst paths (run 10, 11)
+     - 2026-12-24
+     - cf21648
+     - Reports on run 10's GDS and run 11
+     - +0.542 (slow, func)
+     - 0.00
+     - +0.006 (fast, func)
+     - 0
+     - 0 antenna markers over 220
+     - 664,087 cell area, 58.7 %
+   * - 15 APB4 port rules and mutants
+     - 2026-12-24
+     - c5c0fda
+     - RTL bench, coverage and mutants
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not judged
+   * - 16 SRAM antenna diodes
+     - 2026-12-24
+     - 629b740
+     - Detailed route, stopped (82 violations in iteration 4)
+     - 0.00 (global route, 0.1 ns margin)
+     - 0.00
+     - +0.10 (global route)
+     - 0
+     - 82 (router)
+     - 1,408,154 instance area, 58 %
+   * - 17 fitted wire estimate, no SRAM diodes
+     - 2026-12-24
+     - 629b740
+     - GDS
+     - +0.474 (flow report, typical RC)
+     - 0.00
+     - +0.079 (flow report)
+     - 0
+     - 0 (router)
+     - 1,398,643 instance area, 58.0 %
+   * - 18 sign-off of run 17
+     - 2026-12-24
+     - 2f3f8f1
+     - Sign-off, PASS
+     - +0.389 (slow, func)
+     - 0.00
+     - +0.073 (fast, func)
+     - 0
+     - 0
+     - 648,131 cell area, 58.0 %
