@@ -140,6 +140,35 @@ The three worst paths of every class in both modes are in
   (+0.078 ns) and inside the compute domain (+0.089 ns, 25 endpoints below
   0.1 ns).
 
-Not checked here: the stricter antenna deck (its first attempt on this GDS
-wrote no report and failed, see run 19), and the typical corner in the
-worst-path report.
+Stricter antenna check
+----------------------
+
+The first ``make antenna`` on this GDS failed with ``ANTENNA ERROR: klayout
+wrote no report``: KLayout resolved the relative report path against the
+layout's folder. The script now passes absolute paths (commit d8e8aa1), and
+``make antenna-fault`` still fails as it must on its fault layout. The
+second run passed::
+
+   ANTENNA PASS: 30 markers at 6 gates, 0 markers at 0 gates more than 10 % over the deck's limit, worst ratio 207.2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Net
+     - Ratio
+   * - ``u_coef_store.u_sram_w0_d1.u_macro``, ``A_DIN[49]``
+     - ``net14433``, driven by ``place14433``
+     - 207.2
+   * - ``u_ring.u_sram.u_macro``, ``A_DIN[25]``
+     - ``net16073``, driven by ``hold16073``
+     - 200.3
+   * - ``hold16251``, pin A
+     - ``wave_in_wave1[5]``, from the port
+     - 200.1
+
+Two markers of this layout sit at SRAM inputs, both within the 220 that may
+stand, so no diode was added. The rules that mark them are Ant.b on Metal3
+and every layer above, with the same cumulative ratio.
+
+Not checked here: the typical corner in the worst-path report.
