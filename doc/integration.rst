@@ -4,8 +4,9 @@ Huahine-SSS integration notes
 The chip carries four Huahine-SSS macros and the line-exchange fabric between
 them. These notes give what the top level needs to place, power, clock, time
 and test the four copies from the hand-off views, beyond the interface note.
-Layout figures come from the layout of run 17, which passed sign-off in
-run 18, unless a figure names another run.
+Layout figures come from the layout of run 17 (release 1.0), which passed
+sign-off in run 18 and again from a clean checkout in run 19, unless a figure
+names another run.
 
 Outline and pins
 ----------------

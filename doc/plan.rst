@@ -277,7 +277,7 @@ ring, so the element copies and stall copies reach them in a short distance.
 Soft blockages keep logic out of the SRAM channels except the capture and
 address registers.
 
-In the signed-off layout (run 10) the placer puts the lanes in a band along
+In the signed-off layouts (runs 10 and 17) the placer puts the lanes in a band along
 the northern SRAM row and the registers, APB logic and state vector in the
 south, between the southern capture registers. The pins stand on the edges
 that the plan gives them.

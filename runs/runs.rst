@@ -194,3 +194,13 @@ Runs
      - 0
      - 0
      - 648,131 cell area, 58.0 %
+   * - 19 make signoff from a clean checkout, and the release
+     - 2026-12-24
+     - 2f3f8f1, scripts of d8e8aa1
+     - Sign-off (PASS), own checks, release (PASS)
+     - +0.389 (slow, func)
+     - 0.00
+     - +0.073 (fast, func)
+     - 0
+     - 0
+     - 648,131 cell area, 58.0 %
