@@ -60,6 +60,11 @@ Own checks on this layout:
   sinks with the five SRAM clock pins: insertion 2.263 ns and skew 0.468 ns at
   slow, 0.971 ns and 0.192 ns at fast. ``apb_clk``: 1.006 ns and 0.110 ns at
   slow.
+- ``scripts/check_targets.tcl``: starting utilization 53.00 % of the fixed
+  core, die equal to the fixed outline. With ``DIE_AREA`` set 0.48 um wider
+  on the command line the same check failed (``die differs from the frozen
+  outline 0 0 1929.6 1285.2``, ``[ERROR FLW-0931] 1 floorplan and scan
+  targets missed``).
 - ``make antenna`` (the stricter deck) on the GDS: see run 18.
 - ``make views-check``: every view within the 2 ps tolerance. The committed
   abstracts were replaced by this layout's.
