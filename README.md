@@ -105,7 +105,8 @@ production pattern (`make arraytest`), runs the two mutant equivalence proofs
 (`make proofs`), takes the flow through global placement with its own checks
 of the constraints and supplies, runs `signoff run --early` on the placed
 database, checks the floorplan and scan targets on the detailed placement,
-and runs the four-state reset simulation. It takes about 15 minutes.
+and runs the four-state reset simulation. It takes about eight minutes at 8
+threads.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS (about 55
 minutes at 8 threads), writes the hand-off views, runs the full `signoff`
