@@ -8,6 +8,11 @@ beyond the halo, and beside every gate that an SRAM output drives::
 
    SRAM antenna diodes: 1748
 
+.. image:: 16-sram-diodes.png
+
+The picture shows the global-route database, with the diodes among the grey
+cells in the rows just outside each SRAM halo.
+
 Clock tree, repair and global routing behaved as expected. Global routing
 ended without overflow (21.4 % of the routing resources used), and the
 repair on global-route parasitics left setup at +0.1 ns and the worst hold at

@@ -68,11 +68,15 @@ utl::report "ECO: [dict size $changed] nets routed again"
 global_route -end_incremental
 
 # ROUTE
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-if {[repair_antennas]} {
+# With nothing changed the layout is left as routed. On run 17's layout the detailed router stopped with DRT-1010
+# (a non-orthogonal wire on a port net) when asked to route again.
+if {[dict size $changed] > 0} {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  if {[repair_antennas]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  }
+  check_antennas
 }
-check_antennas
 source flow/scripts/post_drt.tcl
 
 # AFTER

@@ -90,6 +90,13 @@ with the table in `runs/runs.rst`, and the sign-off figures in
   code as the stitching script, so a fault in that tracer would not show
   there. The scan flush runs both clocks at one period and would not see a
   mixed chain either. No ATPG patterns were generated.
+- The timing ECO (`make eco`) ran once on run 17's layout and found nothing
+  to repair: on sign-off's extraction it read hold +0.072 ns (sign-off:
+  +0.073) and setup +0.213 ns against the flow's tighter crossing bound. Its
+  repair and routing of changed nets have not been shown to work. A first
+  attempt that routed the unchanged layout again stopped with DRT-1010 (a
+  non-orthogonal wire on a port net), and the script now skips routing when
+  nothing changed.
 - The views were not tried in a top-level run, and the hand-off SDC names
   registers inside the macro as reference pins.
 
@@ -121,7 +128,7 @@ Other targets: `make cases`, `make synth`, `make floorplan`, `make place`,
 (writes `doc/pins.rst`), `make abstracts` (refreshes `views/`), `make
 antenna`, `make worst-paths`, `make clock-report`, `make eco` (a scripted
 hold and setup ECO on the routed database with sign-off's extraction, not
-needed by the signed-off layout), `make rc-fit` (fits the wire estimate to a
+used by the released layout), `make rc-fit` (fits the wire estimate to a
 sign-off run), `make power-sources`. Each own check has a target that shows
 it failing on a bad input: `xcheck-fault`, `scan-flush-fault`,
 `targets-fault`, `clock-report-fault`, `views-check-fault`,
