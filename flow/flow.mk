@@ -35,6 +35,24 @@ targets: place
 targets-fault: place
 	! $(flow_make) run RUN_SCRIPT=scripts/check_targets.tcl RUN_LOG_NAME_STEM=check_targets_fault MAX_ROUTING_LAYER=TopMetal2
 
+# The same check on a copy of the placement with one spare flop's scan enable moved onto scan_en must fail on
+# that flop and nothing else.
+spare_fault_variant = spare-fault
+spare_fault_results = build/flow/results/ihp-sg13g2/huahine_sss/$(spare_fault_variant)
+targets-spare-fault: place
+	rm -rf $(spare_fault_results)
+	mkdir -p $(spare_fault_results)
+	cp $(flow_results)/1_synth.odb $(spare_fault_results)/
+	SPARE_FAULT_IN=$(flow_results)/3_place.odb SPARE_FAULT_OUT=$(spare_fault_results)/3_place.odb \
+	  openroad -no_init -exit -threads 1 scripts/spare_fault.tcl
+	$(flow_make) FLOW_VARIANT=$(spare_fault_variant) run RUN_SCRIPT=scripts/check_targets.tcl \
+	  RUN_LOG_NAME_STEM=check_targets_spare_fault > $(spare_fault_results)/check.log 2>&1; \
+	  status=$$?; grep "^check_targets" $(spare_fault_results)/check.log; test $$status -ne 0
+	test "$$(grep -c '^check_targets: spare flop .* does not have its scan enable on a tie-low cell' $(spare_fault_results)/check.log)" = 1
+	test "$$(grep '^check_targets: ' $(spare_fault_results)/check.log | grep -c -v -E 'utilization|chains of|spare flop')" = 0
+
+.PHONY: targets-spare-fault
+
 # PICTURE
 layout-png: place
 	$(flow_make) 3_place.odb.def

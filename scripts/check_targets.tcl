@@ -186,7 +186,7 @@ set stitched 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_sdf* $master] && [string match spare_* [$inst getName]]} {
-    expect {[tied_low [$inst findITerm SCE]]} "spare flop [$inst getName] has its scan enable tied low"
+    expect {[tied_low [$inst findITerm SCE]]} "spare flop [$inst getName] does not have its scan enable on a tie-low cell"
     incr spare_flops
   } elseif {[string match sg13g2_sdf* $master]} {
     incr scan_flops

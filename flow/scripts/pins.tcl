@@ -1,59 +1,44 @@
-# EDGE RANGES
-# West and east pins stay in the middle band between the SRAM rows, and the east ones avoid the ring SRAM's side.
-# North pins sit in the centre gap between the two northern SRAMs.
-source flow/scripts/srams.tcl
+# PINS FROM RELEASE 1.0
+# Release 1.1 takes the place of release 1.0 at the top, so every signal pin is placed where 1.0's layout has
+# it, with the same layer and size, from the start file that sign-off's frozen check also reads (PIN_START_DEF,
+# a cut-down copy of 1.0's routed DEF). place_pin fixes each pin, so the pin placer that follows moves none.
+# The edge plan that 1.0's pins came from (north centre gap, west band, wave pins below the ring SRAM and probe
+# pins above it) is described in the plan.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set srams [find_srams $block]
-set die [$block getDieArea]
-set halo 40.0
-set north_box [[dict get $srams C2] getBBox]
-set south_box [[dict get $srams C0] getBBox]
-set ring_box [[dict get $srams R] getBBox]
-set band_bottom [expr {[$south_box yMax] / double($dbu) + $halo}]
-set band_top [expr {[$north_box yMin] / double($dbu) - $halo}]
-set ring_bottom [expr {[$ring_box yMin] / double($dbu) - $halo}]
-set ring_top [expr {[$ring_box yMax] / double($dbu) + $halo}]
-set gap_left [expr {[$north_box xMax] / double($dbu) + 5.0}]
-set gap_right [expr {[[[dict get $srams C3] getBBox] xMin] / double($dbu) - 5.0}]
-set centre [expr {round(([$die xMin] + [$die xMax]) / 2.0 / $dbu / 0.48) * 0.48}]
-set die_top [expr {[$die yMax] / double($dbu)}]
-
-# PORTS BY PREFIX
-set west {}
-set east_wave {}
-set east_probe {}
-set north_west {}
-set north_east {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {$name in {clk rst_n} || [$bterm getSigType] in {POWER GROUND}} {
+set def_file $::env(PIN_START_DEF)
+set stream [open $def_file]
+set text [read $stream]
+close $stream
+if {![regexp {\nPINS [0-9]+ ;(.*)\nEND PINS} $text -> section]} {
+  utl::error FLW 912 "$def_file has no PINS section"
+}
+set placed 0
+set seen {}
+foreach entry [split $section ";"] {
+  if {![regexp {^\s*-\s+(\S+)\s+\+\s+NET} $entry -> name]} {
     continue
-  } elseif {[string match apb_* $name] || [string match scan_* $name]} {
-    lappend west $name
-  } elseif {[string match wave_* $name]} {
-    lappend east_wave $name
-  } elseif {[string match probe_* $name]} {
-    lappend east_probe $name
-  } elseif {[string match {gate_in\[[0-7]\]} $name]} {
-    lappend north_west $name
-  } elseif {[string match gate_* $name]} {
-    lappend north_east $name
-  } else {
-    utl::error FLW 911 "port $name has no edge"
+  }
+  if {[regexp {USE (POWER|GROUND)} $entry]} {
+    continue
+  }
+  set shape {LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)}
+  set place {(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N\s*$}
+  if {![regexp $shape $entry -> layer x1 y1 x2 y2] || ![regexp $place [string trim $entry] -> x y]} {
+    utl::error FLW 913 "pin $name in $def_file has no single layer shape placed N"
+  }
+  if {[$block findBTerm $name] eq "NULL"} {
+    utl::error FLW 914 "pin $name of $def_file is not a port of the design"
+  }
+  set centre [list [expr {($x + ($x1 + $x2) / 2.0) / $dbu}] [expr {($y + ($y1 + $y2) / 2.0) / $dbu}]]
+  set size [list [expr {($x2 - $x1) / double($dbu)}] [expr {($y2 - $y1) / double($dbu)}]]
+  place_pin -pin_name $name -layer $layer -location $centre -pin_size $size
+  lappend seen $name
+  incr placed
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $seen} {
+    utl::error FLW 915 "port [$bterm getName] has no pin in $def_file"
   }
 }
-
-# NORTH
-place_pin -pin_name clk -layer Metal2 -location [list $centre $die_top] -pin_size {0.2 1.0} -force_to_die_boundary
-place_pin -pin_name rst_n -layer Metal2 -location [list [expr {$centre - 9.6}] $die_top] -pin_size {0.2 1.0} -force_to_die_boundary
-set_io_pin_constraint -pin_names $north_west -region top:$gap_left-[expr {$centre - 12.0}]
-set_io_pin_constraint -pin_names $north_east -region top:[expr {$centre + 2.4}]-$gap_right
-
-# WEST
-set_io_pin_constraint -pin_names $west -region left:$band_bottom-$band_top
-
-# EAST
-# The wave streams enter below the ring SRAM, next to its pins and the stream logic, and the probe leaves above it.
-set_io_pin_constraint -pin_names $east_wave -region right:$band_bottom-$ring_bottom
-set_io_pin_constraint -pin_names $east_probe -region right:$ring_top-$band_top
+puts "Pins: $placed placed from $def_file"
