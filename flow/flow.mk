@@ -70,22 +70,37 @@ route: cts
 gds: route
 	$(flow_make) finish
 
-# TIMING ECO
-# Hold at fast and setup at slow repaired on the routed layout, with the extraction that sign-off reads, written
-# as a variant of its own that continues from the source variant's 6_final.odb.
+# ECO
+# Clock pins near sign-off's slew limit at the typical corner and SRAM inputs near their limit at the slow corner,
+# found on the routed layout with the extraction that sign-off reads, each get a buffer beside them. The placement
+# is then routed again by the flow's own route stage, in a variant of its own that continues from the base
+# variant's 6_final.odb (flow/scripts/eco.tcl says why). The ECO variant is the layout that sign-off, the views
+# and the own checks read. It is made again only when the routed base layout, the ECO script or its settings
+# change in content.
 ECO_VARIANT ?= eco
-ECO_HOLD_MARGIN ?= 0.05
-ECO_SETUP_MARGIN ?= 0.1
+ECO_CLOCK_SLEW_LIMIT ?= 0.140
+ECO_SRAM_SLEW_SHARE ?= 0.85
+ECO_SRAM_SLOW_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 eco_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/flow \
   FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_CORES)
 eco_results = build/flow/results/ihp-sg13g2/huahine_sss/$(ECO_VARIANT)
+layout_results = $(eco_results)
+eco_key = sha256sum $(flow_results)/6_final.odb flow/scripts/eco.tcl flow/scripts/extract.tcl | cut -c1-64; \
+  echo $(ECO_CLOCK_SLEW_LIMIT) $(ECO_SRAM_SLEW_SHARE)
 
 eco: gds
-	mkdir -p $(eco_results)
-	cp $(flow_results)/1_2_yosys.v $(flow_results)/1_synth.odb $(eco_results)/
-	ECO_SOURCE_DIR=$(flow_results) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  $(eco_make) run RUN_SCRIPT=flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(eco_make) do-6_report do-gds
+	@if [ -f $(eco_results)/6_final.gds ] && [ -f $(eco_results)/eco.key ] && \
+	  [ "$$( { $(eco_key); } )" = "$$(cat $(eco_results)/eco.key)" ]; then \
+	  echo "eco: $(eco_results) is up to date"; exit 0; fi; \
+	set -e; rm -rf $(eco_results); mkdir -p $(eco_results); \
+	cp $(flow_results)/1_2_yosys.v $(flow_results)/1_synth.odb $(flow_results)/4_cts.sdc $(eco_results)/; \
+	ECO_SOURCE_DIR=$(flow_results) ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) ECO_SRAM_SLEW_SHARE=$(ECO_SRAM_SLEW_SHARE) \
+	  ECO_SRAM_SLOW_LIB=$(ECO_SRAM_SLOW_LIB) \
+	  $(eco_make) CORNERS="slow typ fast" run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=4_2_eco; \
+	$(eco_make) do-route; \
+	$(eco_make) do-finish; \
+	$(eco_make) do-gds; \
+	{ $(eco_key); } > $(eco_results)/eco.key
 
 # STITCHED NETLIST
 # The scan flush simulation reads the netlist of a stage (3_place by default) and the chains in shift order.
@@ -96,26 +111,26 @@ stitched: place
 	STITCHED_DB=$(flow_results)/$(STITCHED_STAGE).odb $(flow_make) run RUN_SCRIPT=flow/scripts/write_stitched.tcl RUN_LOG_NAME_STEM=write_stitched
 
 # CLOCK TREE FIGURES
-clock-report: gds
-	CLOCK_CORNER=slow $(flow_make) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_slow
-	CLOCK_CORNER=fast $(flow_make) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_fast
+clock-report: eco
+	CLOCK_CORNER=slow $(flow_make) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_slow
+	CLOCK_CORNER=fast $(flow_make) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_fast
 
 # The same report with the skew limit set below any real tree must fail.
-clock-report-fault: gds
-	! CLOCK_CORNER=slow CLOCK_MAX_SKEW_NS=0.01 CLOCK_REPORT_NAME=clock_fault $(flow_make) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_fault
+clock-report-fault: eco
+	! CLOCK_CORNER=slow CLOCK_MAX_SKEW_NS=0.01 CLOCK_REPORT_NAME=clock_fault $(flow_make) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_fault
 
 # SIGN-OFF
 # Every check runs even after one has failed, and the target fails if any did. The views are built first, since
 # sign-off compares the committed abstracts with them.
-signoff: gds stitched views
+signoff: eco stitched views
 	status=0; \
 	signoff run $(CONFIG) --out build/signoff/full -j 6 || status=1; \
-	$(MAKE) --no-print-directory scan-flush NETLIST=$(flow_results)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory scan-flush NETLIST=$(layout_results)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
 	$(MAKE) --no-print-directory views-check -o views || status=1; \
-	$(MAKE) --no-print-directory antenna ANTENNA_GDS=$(flow_results)/6_final.gds || status=1; \
+	$(MAKE) --no-print-directory antenna ANTENNA_GDS=$(layout_results)/6_final.gds || status=1; \
 	$(MAKE) --no-print-directory worst-paths WORST_SIGNOFF=build/signoff/full || status=1; \
 	exit $$status
 
@@ -127,7 +142,7 @@ release: signoff
 
 # IR-DROP FEED POINTS
 power-sources:
-	ODB=$(flow_results)/6_final.odb OUT=signoff/huahine_sss.power.toml openroad -no_init -exit scripts/power_sources.tcl
+	ODB=$(layout_results)/6_final.odb OUT=signoff/huahine_sss.power.toml openroad -no_init -exit scripts/power_sources.tcl
 
 # WIRE ESTIMATE
 # Per-layer resistance and capacitance fitted to a sign-off run's extraction of the routed layout. The result,
@@ -141,7 +156,7 @@ rc-fit:
 
 # SPARE CELLS
 # The table of spares in doc/, from the final database.
-spares: gds
-	SPARES_DB=$(flow_results)/6_final.odb SPARES_OUT=doc/spares.rst openroad -no_init -exit -threads 1 scripts/spare_table.tcl
+spares: eco
+	SPARES_DB=$(layout_results)/6_final.odb SPARES_OUT=doc/spares.rst openroad -no_init -exit -threads 1 scripts/spare_table.tcl
 
 .PHONY: spares

@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # Every view is written from the final database in sessions of one corner each: the Liberty of a corner, its SPEF,
 # and at the slow corner the abstract, the netlist and each mode's constraints.
-VIEWS_DB ?= $(flow_results)/6_final.odb
+VIEWS_DB ?= $(layout_results)/6_final.odb
 VIEWS_THREADS ?= 2
 VIEWS_PYTHON ?= $(PYTHON_EXE)
 views_dir = build/views
@@ -11,7 +11,7 @@ views_session = VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(views_dir) \
 
 .PHONY: views views-check views-check-fault abstracts pins
 
-views: gds
+views: eco
 	rm -rf $(views_dir)
 	mkdir -p $(views_dir)/logs
 	cp $(VIEWS_DB:.odb=.gds) $(views_dir)/huahine_sss.gds
@@ -80,5 +80,5 @@ views-check-fault: views-check
 	grep -q -E "^FAIL fast: hold of wave_in_valid \(rise\) against clk .* kinder" $(views_fault)/arc.txt
 
 # PIN TABLE
-pins: gds
+pins: eco
 	PINS_DB=$(VIEWS_DB) PINS_OUT=doc/pins.rst openroad -no_init -exit -threads $(VIEWS_THREADS) scripts/pin_table.tcl

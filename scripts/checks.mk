@@ -3,7 +3,7 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 .PHONY: antenna antenna-fault worst-paths
 
 # STRICT ANTENNA CHECK
-ANTENNA_GDS ?= build/flow/results/ihp-sg13g2/huahine_sss/base/6_final.gds
+ANTENNA_GDS ?= $(layout_results)/6_final.gds
 ANTENNA_ODB ?= $(dir $(ANTENNA_GDS))6_final.odb
 ANTENNA_TOP ?= huahine_sss
 ANTENNA_OUT ?= build/antenna
@@ -36,7 +36,7 @@ antenna-fault:
 # A report from a sign-off run's own parasitics, one session for each mode and corner. It fails when a session
 # does not reproduce the run's worst slacks or a class finds no path.
 WORST_SIGNOFF ?= build/signoff/full
-WORST_DB ?= $(firstword $(wildcard $(WORST_SIGNOFF)/layout/final.odb) build/flow/results/ihp-sg13g2/huahine_sss/base/6_final.odb)
+WORST_DB ?= $(firstword $(wildcard $(WORST_SIGNOFF)/layout/final.odb) $(layout_results)/6_final.odb)
 WORST_SPEF_DIR ?= $(WORST_SIGNOFF)/parasitics
 WORST_OUT ?= build/worst-paths
 WORST_SLOW_CORNER ?= slow_1p08V_125C

@@ -2,7 +2,7 @@ include = ["signoff/huahine_sss.limits.toml", "signoff/huahine_sss.power.toml"]
 design = "design.json"
 
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/huahine_sss/$variant/1_2_yosys.v"

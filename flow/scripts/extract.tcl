@@ -10,7 +10,7 @@ proc write_corner_spefs {stem corners} {
   set typical [read $stream]
   close $stream
   foreach corner $corners {
-    set scale [dict get {slow 1.12 fast 0.88} $corner]
+    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
     if {[regsub {\n\*C_UNIT 1 PF\n} $typical "\n*C_UNIT $scale PF\n" scaled] != 1} {
       error "$stem.spef: no C_UNIT line of 1 PF"
     }

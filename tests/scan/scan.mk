@@ -1,5 +1,5 @@
 # SCAN FLUSH
-NETLIST ?= build/flow/results/ihp-sg13g2/huahine_sss/base/6_final.v
+NETLIST ?= $(layout_results)/6_final.v
 CHAINS ?= build/flow/stitched/chains.txt
 SCAN_BROKEN_CHAIN = 3
 
