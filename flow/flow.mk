@@ -71,7 +71,7 @@ gds: route
 	$(flow_make) finish
 
 # ECO
-# Clock pins near sign-off's slew limit at the typical corner and SRAM inputs near their limit at the slow corner,
+# Clock pins near sign-off's slew limit at the typical corner and SRAM inputs above half their limit at the slow corner,
 # found on the routed layout with the extraction that sign-off reads, each get a buffer beside them. The placement
 # is then routed again by the flow's own route stage, in a variant of its own that continues from the base
 # variant's 6_final.odb (flow/scripts/eco.tcl says why). The ECO variant is the layout that sign-off, the views
@@ -79,7 +79,7 @@ gds: route
 # change in content.
 ECO_VARIANT ?= eco
 ECO_CLOCK_SLEW_LIMIT ?= 0.140
-ECO_SRAM_SLEW_SHARE ?= 0.85
+ECO_SRAM_SLEW_SHARE ?= 0.5
 ECO_SRAM_SLOW_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 eco_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/flow \
   FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_CORES)

@@ -1,6 +1,6 @@
 # ECO on the routed layout. The routed database is read with the extraction that sign-off reads, and every clock
 # pin whose slew at the typical corner comes near sign-off's limit, and every SRAM input whose slew at the slow
-# corner comes near the SRAM's limit, gets a buffer of its own beside it. The detailed router does not read the
+# corner is above a share of the SRAM's limit, gets a buffer of its own beside it. The detailed router does not read the
 # flow's own wires back in a new session (run 26: DRT-1010 on off-grid pin access at the SRAMs and ports, and
 # 277,848 violations on the wires that it did read), so the ECO keeps the placement, takes out fill, decap and
 # every signal wire, and writes the result as this variant's 4_cts.odb. The flow's own route stage then routes
@@ -41,21 +41,32 @@ foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */A_C
     lappend targets [list clock $pin $slew $clock_slew_limit]
   }
 }
-# SRAM inputs other than the clock, against the smallest max_transition of the SRAM's slow Liberty.
+# SRAM inputs other than the clock, against the smallest max_transition of the SRAM's slow Liberty. Routing the
+# layout again moves these slews by up to 0.25 ns (run 26), so every input above the share of the limit is taken
+# off its long wire, and the pins of one SRAM on one net share a buffer at their centre.
 set stream [open $::env(ECO_SRAM_SLOW_LIB)]
 set limits [regexp -all -inline {max_transition\s*:\s*"?([0-9.]+)"?} [read $stream]]
 close $stream
 set sram_limit [tcl::mathfunc::min {*}[lmap {match value} $limits {set value}]]
 source flow/scripts/srams.tcl
 foreach sram [dict values [find_srams $block]] {
+  set groups {}
+  set worst {}
   foreach iterm [$sram getITerms] {
     set name [[$iterm getMTerm] getName]
     if {![$iterm isInputSignal] || $name eq "A_CLK" || [$iterm getNet] eq "NULL"} continue
     set pin [get_pins "[$sram getName]/$name"]
     set slew [pin_slew $pin]
     if {$slew > $sram_slew_share * $sram_limit} {
-      lappend targets [list sram $pin $slew $sram_limit]
+      set net [[$iterm getNet] getName]
+      dict lappend groups $net $pin
+      if {![dict exists $worst $net] || $slew > [dict get $worst $net]} {
+        dict set worst $net $slew
+      }
     }
+  }
+  dict for {net pins} $groups {
+    lappend targets [list sram $pins [dict get $worst $net] $sram_limit]
   }
 }
 utl::report [format "ECO: SRAM input limit %.4f ns, clock pin limit %.4f ns" $sram_limit $clock_slew_limit]
@@ -89,15 +100,21 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getPlacementStatus]
 }
 foreach target $targets {
-  lassign $target kind pin slew limit
-  set iterm [sta::sta_to_db_pin $pin]
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list $x $y] \
+  lassign $target kind pins slew limit
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
     -buffer_name eco_${kind}_buffer -net_name eco_${kind}_net
-  utl::report [format "ECO: %s pin %s at %.1f ps (limit %.1f ps) gets a buffer" $kind [get_full_name $pin] \
-    [expr {$slew * 1000}] [expr {$limit * 1000}]]
+  utl::report [format "ECO: %s pin %s%s at %.1f ps (limit %.1f ps) gets a buffer" $kind [get_full_name [lindex $pins 0]] \
+    [expr {[llength $pins] > 1 ? " and [expr {[llength $pins] - 1}] more on its net" : ""}] [expr {$slew * 1000}] \
+    [expr {$limit * 1000}]]
 }
 utl::report "ECO: [llength $targets] buffers"
 
