@@ -244,27 +244,27 @@ spare_ring_02_or_and                 sg13g2_o21ai_1    1814.400  472.500   ring
 spare_ring_02_flop_1                 sg13g2_sdfrbpq_1  1842.720  472.500   ring
 spare_ring_02_mux                    sg13g2_mux2_1     1819.200  476.280   ring
 spare_ring_02_flop_0                 sg13g2_sdfrbpq_1  1830.720  480.060   ring
-spare_ring_00_nor                    sg13g2_nor2_1     1180.320  483.840   ring
-spare_ring_00_inverter               sg13g2_inv_2      1170.240  487.620   ring
+spare_ring_00_nor                    sg13g2_nor2_1     1182.240  483.840   ring
+spare_ring_00_inverter               sg13g2_inv_2      1172.160  487.620   ring
 spare_ring_01_nand                   sg13g2_nand2_1    1547.520  487.620   ring
 spare_ring_01_buffer                 sg13g2_buf_2      1545.120  491.400   ring
 spare_ring_01_and_or                 sg13g2_a21o_1     1548.480  491.400   ring
 spare_ring_01_xor                    sg13g2_xor2_1     1554.240  491.400   ring
 spare_ring_01_flop_1                 sg13g2_sdfrbpq_1  1562.880  491.400   ring
 spare_ring_02_xor                    sg13g2_xor2_1     1839.360  491.400   ring
-spare_ring_00_xor                    sg13g2_xor2_1     1166.400  495.180   ring
+spare_ring_00_mux                    sg13g2_mux2_1     1167.360  495.180   ring
 spare_ring_00_flop_0                 sg13g2_sdfrbpq_1  1172.160  495.180   ring
 spare_ring_00_flop_1                 sg13g2_sdfrbpq_1  1190.880  495.180   ring
 spare_ring_01_or_and                 sg13g2_o21ai_1    1539.360  495.180   ring
 spare_ring_01_mux                    sg13g2_mux2_1     1541.760  495.180   ring
 spare_ring_01_inverter               sg13g2_inv_2      1548.480  495.180   ring
 spare_ring_01_nor                    sg13g2_nor2_1     1552.800  495.180   ring
-spare_ring_00_and_or                 sg13g2_a21o_1     1157.760  498.960   ring
-spare_ring_00_or_and                 sg13g2_o21ai_1    1161.120  498.960   ring
+spare_ring_00_or_and                 sg13g2_o21ai_1    1157.280  498.960   ring
+spare_ring_00_xor                    sg13g2_xor2_1     1159.680  498.960   ring
 spare_ring_01_flop_0                 sg13g2_sdfrbpq_1  1562.880  498.960   ring
 spare_ring_00_nand                   sg13g2_nand2_1    1142.880  502.740   ring
-spare_ring_00_buffer                 sg13g2_buf_2      1148.640  502.740   ring
-spare_ring_00_mux                    sg13g2_mux2_1     1170.240  502.740   ring
+spare_ring_00_buffer                 sg13g2_buf_2      1146.240  502.740   ring
+spare_ring_00_and_or                 sg13g2_a21o_1     1148.640  502.740   ring
 spare_sequencer_01_buffer            sg13g2_buf_2      322.560   268.380   sequencer
 spare_sequencer_01_nand              sg13g2_nand2_1    324.960   268.380   sequencer
 spare_sequencer_01_inverter          sg13g2_inv_2      326.880   268.380   sequencer
