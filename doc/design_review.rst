@@ -9,7 +9,8 @@ power plans, and the design's own hazards. Only faults that could be shown
 with a failing case were kept, and each finding below gives that case. A
 second pass over the plan against the requirements added R2-1 and R2-2, and
 later findings came from bench cases run on the RTL (V-1) and from reading
-release 1.0's run records as a production hand-off (P-1 to P-5). No requirement was
+release 1.0's run records as a production hand-off (P-1 to P-5) and from
+building release 1.1 (P-6, P-7). No requirement was
 eased for any of them.
 
 .. list-table::
@@ -162,13 +163,13 @@ for them.
      - Moderate
      - 886 pF of decap (ten times the capacitance switched per cycle) placed
        before detailed routing.
-     - Run 22 (DRC clean)
+     - Runs 22 and 26 (DRC clean)
    * - P-2
      - Release 1.0 has no spare cells, so it cannot take a metal-only fix.
      - Moderate
      - 290 spare cells in 29 groups over the lanes, coefficient store, ring,
        sequencer and APB slave, placed after scan stitching.
-     - Run 22
+     - Runs 22 and 26, ``doc/spares.rst``, ``make targets-spare-fault``
    * - P-3
      - Detailed routing of run 17 took 38 minutes clearing Metal4 shorts at the
        ring SRAM's pin edge. Global routing counted every TopMetal1 track over
@@ -176,14 +177,15 @@ for them.
        into a bay that holds 7.
      - Minor
      - Global routing gets half of TopMetal1 over each SRAM.
-     - Run 21 (779 s, clean at iteration 5)
+     - Run 21 (779 s, clean at iteration 5), run 25 (633 s, clean at
+       iteration 4)
    * - P-4
      - The timing models leave out the block's 5 % variation and ask for up to
        227 ps less setup and 140 ps less hold than the derated block.
      - Moderate
      - Setup and hold arcs raised to the derated block's per pin; the views
        check fails a kinder model.
-     - Run 23, ``make views-check-fault``
+     - Runs 23 and 26, ``make views-check-fault``
    * - P-5
      - Mutant 27 (``u_apb_cdc.acknowledge`` never reset) survived on an
        argument. An access one idle cycle after an access refused in a compute
@@ -192,3 +194,21 @@ for them.
      - Minor
      - The note states that a refused access leaves the crossing idle.
      - Bench run ``resets`` (run 24)
+   * - P-6
+     - The flow let the pin placer place the pins after global placement, so a
+       new netlist moves them: the first 1.1 layout moved 178 of release 1.0's
+       pins and failed sign-off's frozen check (run 25).
+     - Serious
+     - The flow places every signal pin from release 1.0's layout (the frozen
+       check's start file) and fixes it.
+     - Sign-off ``frozen`` (pins, pin order, outline) on runs 25 to 27
+   * - P-7
+     - The routed layout of run 25 missed two sign-off limits by a few
+       picoseconds: an SRAM data input's slew at slow (0.5995 of 0.5952 ns)
+       and a clock pin's slew at typical (154 of 150 ps), a flop that the tree
+       builder hung on a level-4 branch net about 1 mm from its driver.
+     - Moderate
+     - A scripted ECO (``make eco``) gives each such pin a buffer of its own,
+       found with sign-off's extraction, and the flow's route stage routes
+       the layout again.
+     - Sign-off ``electrical`` and ``clocks`` on runs 26 and 27

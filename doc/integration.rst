@@ -4,9 +4,12 @@ Huahine-SSS integration notes
 The chip carries four Huahine-SSS macros and the line-exchange fabric between
 them. These notes give what the top level needs to place, power, clock, time
 and test the four copies from the hand-off views, beyond the interface note.
-Layout figures come from the layout of run 17 (release 1.0), which passed
-sign-off in run 18 and again from a clean checkout in run 19, unless a figure
-names another run.
+They describe release 1.1, the layout of run 26 (run 25's routed layout
+after the scripted ECO), which passed sign-off in run 26 and again from a
+clean checkout in run 27, unless a figure names
+another run. Release 1.1 replaces release 1.0 (run 17) with the same outline,
+pins and pin order, and the section `Changes from release 1.0`_ lists what
+the top sees differently.
 
 Outline and pins
 ----------------
@@ -54,11 +57,34 @@ chip's own drop adds to ours.
      - Value
      - Run
    * - Power on the workload (typical corner, bench run ``workload``)
-     - 15.03 mW
-     - run 18
+     - 16.04 mW (release 1.0: 15.03 mW)
+     - run 26
    * - Static IR drop, VDD / VSS (limit 3 %)
-     - 0.063 % (0.76 mV), worst rail
-     - run 18
+     - 0.066 %, worst rail (release 1.0: 0.063 %)
+     - run 26
+   * - Decap in the rows
+     - 21,978 ``sg13g2_decap_8`` and 5,909 ``sg13g2_decap_4``: 886.0 pF, 19.7 uW
+       of typical leakage (Liberty)
+     - run 26
+
+The decap is sized at ten times the capacitance switched per cycle (plan,
+Power grid) and placed before detailed routing, so the router keeps its
+spacing to it. It fills most of the free sites, so the rows hold little plain
+fill.
+
+Spare cells
+-----------
+
+For a metal-only change the macro holds 290 spare cells in 29 groups of ten
+beside flops of the lanes (16 groups), the coefficient store (4), the ring,
+the sequencer and the APB slave (3 each): an inverter, a buffer, NAND2, NOR2,
+AND-OR (``sg13g2_a21o_1``), OR-AND-invert, a 2-input mux, XOR and two scan
+flops. Gate inputs are tied low by 116 tie cells and the gates are
+``dont_touch``. The flops are clocked by their region's clock and were
+balanced by the tree builder, with reset tied inactive and scan enable tied
+low, off the chains. The table of every spare with its type and place is in
+``doc/spares.rst``, which ``make spares`` generates from the routed database.
+The plan (Spare cells) gives the steps of a metal-only change.
 
 Fill and density
 ----------------
@@ -91,7 +117,8 @@ the four solvers and the fabric against an insertion delay of at most 2.7 ns
 from the ``clk`` pin to every flop and SRAM clock pin, with skew within
 0.6 ns. Measured over every flop and the five SRAM clock pins with sign-off's
 extraction, the ``sg13g2_buf_4`` of the constraints at the pin and the late
-derate (``scripts/clock_report.tcl``, ``make clock-report``, run 17):
+derate (``scripts/clock_report.tcl``, ``make clock-report``, run 26's
+layout):
 
 .. list-table::
    :header-rows: 1
@@ -101,13 +128,17 @@ derate (``scripts/clock_report.tcl``, ``make clock-report``, run 17):
      - Earliest
      - Skew
    * - slow, 1.08 V, 125 C
-     - 2.263 ns
-     - 1.795 ns
-     - 0.468 ns
+     - 2.378 ns
+     - 1.885 ns
+     - 0.493 ns
    * - fast, 1.32 V, -40 C
-     - 0.971 ns
-     - 0.779 ns
-     - 0.192 ns
+     - 1.100 ns
+     - 0.817 ns
+     - 0.283 ns
+
+These count the 58 spare flops, which are clock sinks like any other flop,
+and a spare flop in the lanes is the latest sink at both corners. Release 1.0
+had 2.263 / 0.468 ns at slow and 0.971 / 0.192 ns at fast.
 
 The timing models carry the macro's clock tree inside every arc
 (``write_timing_model`` times each setup, hold and clock-to-output from the
@@ -117,9 +148,10 @@ put a ``set_clock_latency`` on the macro's pin or add the insertion delay above
 to the models' arcs, or the tree would be counted twice. The models also give
 the tree as ``min_clock_tree_path`` and ``max_clock_tree_path``, which a timer
 adds to no path and which OpenROAD's tree builder takes as the pin's insertion
-delay. At the slow corner, for example, ``probe_valid`` rises 3.204 ns after
-the edge at ``clk`` in the block (1.992 ns clock arrival, 0.517 ns
-clock-to-Q, 0.694 ns to the pin), and the slow model gives 3.203 ns (run 10).
+delay. At the slow corner, for example, ``probe_valid`` rises 2.712 ns after
+the edge at ``clk`` in the block without derates (1.822 ns clock arrival,
+0.377 ns clock-to-Q, 0.512 ns to the pin), and the slow model gives 2.711 ns
+at 10 fF (views check on run 26's layout).
 
 The models assume an ideal edge at ``clk``. The pin loads the top with 130 fF,
 and a slower edge makes the internal tree later: at slow the latest register
@@ -148,8 +180,13 @@ latency is hidden.
 
 The partner may run ahead. ``wave_in_ready`` holds it back before it can
 overwrite a ring slot that a pending read needs, so the fabric must hold a
-beat that is not taken. A delay may be raised only while the solver is halted
-(interface note, review finding V-1).
+beat that is not taken. A delay may be raised during a run: a write that
+raises the largest enabled delay further than the ring can hold is refused
+with ``apb_pslverr`` and leaves the register unchanged, and the software must
+retry it later or halt the solver first (interface note, Raising a delay;
+review finding V-1). ``LINE_ENABLE`` and ``LINE_END_k`` writes take one
+``clk`` cycle more to complete than in release 1.0, since the macro checks a
+raise against the ring first.
 
 Port timing
 -----------
@@ -172,14 +209,17 @@ The budgets count from the mean clock arrival at the macro's registers. Every
 output leaves from a register. The gate inputs and the wave data are captured
 in registers at the macro edge. ``wave_in_valid`` and ``wave_out_ready`` act
 in the cycle they arrive, and ``wave_in_valid`` is the macro's worst setup
-path (+0.389 ns of slack at slow with the 4.3 ns budget, run 18).
+path (+0.361 ns of slack at slow with the 4.3 ns budget, run 26).
 
-The timing models leave out the macro's own 5 % on-chip variation, which the
-model writer sets aside. The top's derates apply to the models' delay arcs but
-not to their setup and hold values, so against the block timed with its
-derates the models ask for less setup and hold at the inputs. The top must
-hold these figures as margin on the paths into the macro, or time the chip
-flat (worst case per group, run 17's views, in ps):
+The timing models carry the macro's own 5 % on-chip variation in their
+setup and hold arcs. ``write_timing_model`` sets the block's derates aside, so
+``flow/scripts/derate_model.tcl`` measures every input's setup and hold in the
+block with and without its derates, in the same one-corner session, and
+raises each check arc by the difference. No model is kinder than the derated
+block (views check, within 2 ps). The top therefore adds no margin of its own
+for the macro's inputs, and must not derate the models' check arcs again
+(``set_timing_derate -cell_check``), which would count the variation twice.
+The largest margin now carried per group (run 26's views, in ps):
 
 .. list-table::
    :header-rows: 1
@@ -190,34 +230,36 @@ flat (worst case per group, run 17's views, in ps):
      - Setup, fast
      - Hold, fast
    * - ``apb_*``
-     - 85
-     - 85
-     - 36
-     - 36
+     - 80.6
+     - 80.6
+     - 34.4
+     - 34.4
    * - ``wave_*``
-     - 227
-     - 140
-     - 96
-     - 61
+     - 224.7
+     - 137.9
+     - 96.5
+     - 59.5
    * - ``gate_*``
-     - 138
-     - 138
-     - 59
-     - 59
+     - 141.9
+     - 141.9
+     - 63.0
+     - 63.0
    * - ``scan_*``
-     - 129
-     - 129
-     - 56
-     - 56
+     - 118.8
+     - 118.8
+     - 52.4
+     - 52.4
    * - ``rst_n``
-     - 95
-     - 95
-     - 44
-     - 44
+     - 102.4
+     - 102.4
+     - 47.4
+     - 47.4
 
-Clock-to-output needs no such margin, because the top's 5 % late derate on the
-models' arcs comes within 1.5 ps of the block's derated arrival at both
-corners.
+Clock-to-output arcs stay as written, because the top's late derate applies
+to them: with 5 % they come within 2 ps of the block's derated arrival, but
+the latest change can be up to 1.64 ps early (``wave_*``, slow), from the
+wire resistance to the pin. The clock tree paths in the models
+(``min_clock_tree_path``, ``max_clock_tree_path``) are not derated.
 
 Hand-off views
 --------------
@@ -259,19 +301,22 @@ sign-off holds them equal to the ones rebuilt from a clean checkout (its
 ``rebuilt`` check, Liberty figures within 1 %). The models are written from
 the functional constraints with ``set_driving_cell`` turned off, since the
 writer would otherwise count the clock port's driver into every arc and the
-top would count its own driver a second time.
+top would count its own driver a second time, and their setup and hold arcs
+are then raised to the derated block's (see Port timing).
 
 ``make views-check`` (``scripts/check_views.tcl`` and
 ``scripts/check_views.py``) holds the views to each other and to the layout:
 the LEF's size, pins, layers and edges against the routed database, the
-Liberty's and the netlist's pins against the LEF's, and setup, hold,
-clock-to-output and the clock tree paths of each port group against the
-block's own timing at the same corner, within 2 ps. ``make views-check-fault``
-shows it failing on a LEF pin moved to another layer and on a fast model that
-is the slow one renamed. On run 17 the models reproduced the block within
-1.4 ps with the derates set aside. The differences that the check
-found are the missing on-chip variation above, the ideal clock edge, and
-these:
+Liberty's and the netlist's pins against the LEF's, setup and hold of each
+input against the derated block's at the same corner (a model value below
+it, or more than 2 ps above it, fails), clock-to-output with the top's 5 %
+derates against the derated block's arrival within 2 ps (kinder fails), and
+the clock tree paths. ``make views-check-fault`` shows it failing on a LEF pin
+moved to another layer, on a fast model that is the slow one renamed, on the
+writer's model without the derates, and on one hold arc lowered by 10 ps. On
+run 25's views the check passed (run 26). The differences that it does not
+count as failures are the ideal clock edge, the clock tree paths without
+derates, and these:
 
 - ``VDD`` and ``VSS`` appear in the Liberty files as plain inputs without
   arcs, and ``clk`` and ``apb_clk`` are ``USE SIGNAL`` in the LEF.
@@ -302,7 +347,7 @@ stitched by placement after global placement:
      - Ports
    * - 0 to 6
      - ``clk``
-     - 602, 601, 602, 601, 602, 601, 602
+     - 604, 603, 604, 604, 604, 603, 604
      - ``scan_in[0:6]``, ``scan_out[0:6]``
    * - 7
      - ``apb_clk``
@@ -312,10 +357,10 @@ stitched by placement after global placement:
 No chain mixes the clocks, and none ends on a synchronizer's first stage.
 Shift runs with ``scan_mode`` = 1 and ``scan_en`` = 1, both clocks at 40 ns
 (mode ``shift``, ``constraints/shift.sdc``): the longest chain takes
-602 cycles to load. With ``scan_mode`` = 1 both resets come
+604 cycles to load. The 58 spare flops are on no chain. With ``scan_mode`` = 1 both resets come
 straight from their ports, and every SRAM's ``A_MEN`` is held low while
 ``scan_en`` is high, so shift never touches the arrays. The shift-mode slack at
-sign-off was +24.79 ns for setup at slow and +0.073 ns for hold at fast (run 18). ``make scan-flush`` shifts a
+sign-off was +24.12 ns for setup at slow and +0.056 ns for hold at fast (run 26). ``make scan-flush`` shifts a
 pattern through every chain of the final netlist and compares it at the
 outputs, and ``make scan-flush-fault`` shows it failing on a chain with one
 scan input left open. No ATPG patterns were generated, and the capture cycle
@@ -381,12 +426,37 @@ fixed cycles. The pattern targets cells stuck at 0 or 1. Address decoder,
 coupling, retention and write-mask faults are not targeted, the bit positions
 are logical, and the pattern was not converted to a tester format.
 
+Changes from release 1.0
+------------------------
+
+- Same outline, pins, pin order, layers and pin sizes (sign-off's frozen
+  check against release 1.0's layout, run 26), same five SRAMs, clocks and
+  modes. The flow now places every pin from release 1.0's layout.
+- Functional: a raise of the largest enabled line delay that the ring cannot
+  hold is refused with ``apb_pslverr`` (Line fabric above), and a line end's
+  wave reads zero until the step reaches its delay, also after a raise.
+  Software that raised delays only while halted, as release 1.0's note
+  required, sees no difference.
+- The timing models carry the macro's on-chip variation, so the margin table
+  that release 1.0's notes asked the top to hold by hand is gone, and the top
+  must not derate the models' check arcs (Port timing).
+- Decap and spare cells in the rows (Power, Spare cells). The workload power
+  rose from 15.03 to 16.04 mW.
+- New timing: the figures in this note, from run 26.
+
 Known weaknesses
 ----------------
 
-- The timing models leave out the macro's on-chip variation (table above).
-- Raising a delay during a run with the partner at the ring bound reads
-  overwritten slots (review finding V-1). The interface note forbids it.
+- With no line pair enabled for about 512 steps in a run, the 10-bit set
+  leads wrap, and a pair enabled after that holds ``wave_in_ready`` low,
+  refuses raises and reads without waiting for its set. Found by reading the
+  RTL, not simulated, not fixed. A start command resets the leads, so
+  software that enables its line pairs before it starts a run does not meet
+  it (also read from the RTL).
+- An accepted ``LINE_ENABLE`` change during a run is not tested.
+- Clock-to-output arcs can be up to 1.64 ps early at slow, and the clock
+  tree paths in the models are not derated.
 - The IR figure rests on the assumed 75.6 um TopMetal2 grid.
 - Fill is the chip's, and its coupling is not in the macro's timing.
 - Ring bits 36 to 63 are not tested by the production pattern.
+- The views were not tried in a top-level run.

@@ -282,7 +282,10 @@ address registers.
 In the signed-off layouts (runs 10 and 17) the placer puts the lanes in a band along
 the northern SRAM row and the registers, APB logic and state vector in the
 south, between the southern capture registers. The pins stand on the edges
-that the plan gives them.
+that the plan gives them. From release 1.1 on, the flow places every signal pin where
+release 1.0's layout has it (``flow/scripts/pins.tcl`` reads the frozen
+check's start file), since a new netlist let the pin placer move 178 pins
+(run 25).
 
 Over the SRAMs only Metal5 and TopMetal1 are free for signals, and a
 TopMetal1 wire takes two of its 2.28 um tracks. Global routing therefore gets
@@ -308,6 +311,16 @@ touched net, ends the incremental global route and runs ``detailed_route``. It
 is written as ``6_1_fill.odb`` of a new variant and signed off with a
 ``[frozen]`` table that keeps the base layers. A spare flop used with reset
 takes its domain's synchronized reset in place of the tie.
+
+Run 26 showed that the detailed router does not read this flow's routed
+wires back in a new session (DRT-1010 on off-grid pin access at the SRAM pins
+and ports, then 277,848 violations on the wires that it kept), so the steps
+above do not work as written. A metal-only change would have to hold every
+other wire outside the router, for example by routing only the changed nets
+in a scratch session from the DEF, with the held nets made special, and
+splicing their wiring back. That is untried. The timing ECO of release 1.1
+(``make eco``) therefore keeps the placement and routes every signal net again
+with the flow's route stage, which is not a metal-only change.
 
 Power grid
 ----------

@@ -254,3 +254,33 @@ Runs
      - 
      - 
      - 
+   * - 25 release 1.1 layout, base variant (pins moved, then pins from 1.0)
+     - 2026-12-24
+     - 59f6724, 6cd7497
+     - GDS; sign-off stopped after two failures
+     - +0.387 (slow, sign-off)
+     - 0.00
+     - +0.066 (fast)
+     - 0
+     - not run
+     - 1,411,433 design area, 59 %
+   * - 26 ECO and sign-off of release 1.1
+     - 2026-12-24
+     - fbc8c0f
+     - SIGNOFF PASS, own checks passed
+     - +0.361 (slow, sign-off)
+     - 0.00
+     - +0.056 (fast)
+     - 0
+     - 0
+     - 664,333 cell area
+   * - 27 make signoff from a clean checkout, release
+     - 2026-12-24
+     - see record
+     - see record
+     - see record
+     - 
+     - 
+     - 
+     - 
+     - 

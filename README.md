@@ -10,86 +10,75 @@ Eight MAC lanes share a 128-bit coefficient word every cycle, so a step takes
 over APB4, waves over a valid/ready stream each way, and gate signals with a
 strobe. The macro holds five 512x64 SRAMs and about 31,000 synthesized cells.
 
-![Placed cells of the signed-off layout](runs/17-fitted-estimate.png)
+![Routed layout of release 1.1](runs/26-eco-signoff.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout of run 17, built from commit 2f3f8f1 and checked
-with the scripts of commit d8e8aa1. `make signoff` from a clean checkout
-rebuilt it byte for byte, gave `SIGNOFF PASS` and passed every project
-script (scan flush, four-state reset check, clock report, floorplan and scan
-targets, views check, stricter antenna check, worst-path report), and
-`signoff run --release` passed on the same layout (run 19). Later commits
-change documents and run records only. Closed in this release: the frozen
-outline as a locked goal, the flow's wire estimate fitted to sign-off's
-extraction, the stricter antenna check, the APB4 port rules, the hand-off
-views with their check and committed abstracts, the SRAM production pattern
-and the integration notes. What stays open is listed below with its best
-figure and cause.
+Release 1.1 is the layout of run 26, built from commit fbc8c0f (its views and sign-off
+figures committed at f757886): the flow's
+routed layout of run 25 with a scripted ECO on top (`make eco`). `make
+signoff` from a clean checkout rebuilt it, gave `SIGNOFF PASS` and passed
+every project script, and `signoff run --release` passed on the same layout
+(run 27). It replaces release 1.0 with the same outline, pins and pin order
+(sign-off's `[frozen]` check against release 1.0's layout, through a cut-down
+copy of its DEF, `signoff/start/huahine_sss_1.0.def`, written by `make
+start-def`), the same five SRAMs, clocks and modes. Closed in this release:
 
-The RTL is frozen at commit 27a2116, and the outline with it (die
-1929.12 x 1285.20 um, a locked goal of sign-off). The layout passed the full
-`signoff` run on its own (run 18) and again from a clean checkout (run 19).
-
-## Release 1.1, in progress
-
-Release 1.1 is a new layout of the same macro with the same outline, pins and
-pin order, so that the top can take it in place of 1.0. Sign-off's
-`[frozen]` check compares them with release 1.0's layout through a cut-down
-copy of its DEF (`signoff/start/huahine_sss_1.0.def`, written by
-`make start-def` from a 1.0 `6_final.def`); it passed on 1.0's own layout.
-What has landed for it:
-
-- The RTL refuses a raise of the largest enabled delay that the ring cannot
-  hold (`apb_pslverr`, register unchanged), takes the written delays into the
-  ready bound and decides zero waves by a long-run flag (design review V-1).
-  Bench run `raise` fails on release 1.0's RTL and passes on the new one
-  (run 20). The RTL is frozen again at commit ed5ba30.
-- Mutant 27 is caught by a new case in the resets run, after the interface
-  note was made to bound the access that follows a refused one (run 24).
-- The flow places 290 spare cells after scan stitching and 886 pF of decap
-  before detailed routing (run 22, on release 1.0's netlist, DRC clean).
-- Global routing gets half of TopMetal1 over each SRAM, which brought
-  detailed routing from 2,282 s to 779 s on run 17's tree (run 21).
-- `make views` writes models whose setup and hold carry the block's 5 %
-  variation, and the views check fails a kinder model (run 23, on release
-  1.0's layout).
-
-No layout of the new RTL with these settings has been built yet, so release
-1.1 has no sign-off and no figures of its own, and the figures below are
-release 1.0's. The committed `views/` are still release 1.0's models, which
-the new view generator does not reproduce, so sign-off's `rebuilt` check
-fails until 1.1's views are committed. `doc/integration.rst` describes
-release 1.0.
+- A raise of the largest enabled line delay that the ring cannot hold is
+  refused with `apb_pslverr` and the register unchanged, the ready bound takes
+  the written delays, and a long-run flag decides zero waves (design review
+  V-1). Bench run `raise` fails on release 1.0's RTL (run 20). The RTL is
+  frozen again at commit ed5ba30.
+- 886 pF of decap placed before detailed routing (P-1), and 290 spare cells
+  in 29 groups for a metal-only change, listed in `doc/spares.rst` (P-2).
+- Global routing gets half of TopMetal1 over each SRAM, and detailed routing
+  takes about 10 minutes again, clean after five iterations (P-3, runs 21
+  and 25).
+- The timing models carry the block's 5 % variation in their setup and hold,
+  and the views check fails a kinder model (P-4, runs 23 and 26).
+- Mutant 27 is killed by a case in the resets run (P-5, run 24). The flow
+  places the pins from release 1.0's layout (P-6, run 25). The design review
+  says what was done, and the layout picture has a legend.
+- The routed layout gets a scripted ECO (`make eco`, `flow/scripts/eco.tcl`,
+  P-7): found with sign-off's extraction, each clock pin over 140 ps at
+  typical and each SRAM input over half its slew limit at slow gets a
+  buffer, and the flow's route stage routes the layout again, since the
+  detailed router does not read the flow's own wires back in a new session
+  (run 26).
 
 Release 1.0 stays buildable: check out commit 2f3f8f1 in a clean clone and
 run `make signoff` (run 19 rebuilt it byte for byte that way), then `make
-release`.
+release`. Its figures stand beside 1.1's below.
 
-## Targets and results of release 1.0
+## Targets and results
 
-| Target | Limit | Result | Run, commit |
+Release 1.0 from runs 18 and 19 (commit 2f3f8f1), release 1.1 from runs 26
+and 27 (commit fbc8c0f), unless the row says otherwise.
+
+| Target | Limit | Release 1.0 | Release 1.1 |
 |---|---|---|---|
-| Compute clock, setup, `func` | 8.51 ns at slow, typical, fast | slack +0.389 / +1.743 / +2.534 ns | 18 (2f3f8f1), 19 |
-| Hold, `func` | 0.05 ns uncertainty | slack +0.273 / +0.138 / +0.073 ns (slow / typical / fast) | 18 (2f3f8f1), 19 |
-| Scan shift, `shift` at 40 ns | | setup +24.79 ns (slow), hold +0.073 ns (fast) | 18 (2f3f8f1), 19 |
-| APB crossing | 8.51 ns bound | slack +0.613 ns | 18 (2f3f8f1), `make worst-paths` |
-| Port budgets | wave 4.3, gate 3.4, probe 3.8, APB 9 ns | worst slack +0.389 ns (`wave_in_valid`) | 18 (2f3f8f1), `make worst-paths` |
-| Step loop (step cycles minus 256 / lanes) | at most 11 | 7 (`step_cycles` 39) | 18 (2f3f8f1), bench `workload` |
-| Lanes | at least 4 | 8 | 18 (2f3f8f1), bench `workload` |
-| Insertion delay, every flop and SRAM clock pin, slow | at most 2.7 ns | 2.263 ns (fast 0.971 ns) | 17 (629b740), 19, `scripts/clock_report.tcl` |
-| Clock skew, same pins, slow | at most 0.6 ns | 0.468 ns (fast 0.192 ns) | 17 (629b740), 19, `scripts/clock_report.tcl` |
-| Static IR drop, fed at the chip grid's crossings | 3 % per rail | 0.063 % (0.76 mV) | 18 (2f3f8f1) |
-| Outline | die area 2,479,305 um2 | 1929.12 x 1285.20 um | 18 (2f3f8f1), goal `die_area_um2` |
-| Starting utilization | 53 % | 53.00 % | 17 (629b740), 19, `scripts/check_targets.tcl` |
-| Aspect ratio | 1.5 | 1.501 (height in whole rows) | 17 (629b740), 19, `scripts/check_targets.tcl` |
-| Cells | about 30,000 | 31,069 synthesized, 39,597 placed | 18 (2f3f8f1) |
-| DRC (main and extra rules), LVS | clean | clean | 18 (2f3f8f1) |
-| Antennas, stricter deck at the SRAM nets | ratio at most 220 | worst 207.2 (at an SRAM input), none over 220 | 18, 19, `make antenna` |
-| Power on the workload | | 15.03 mW | 18 (2f3f8f1) |
-| Coverage | 90 % lines and branches | 100 % / 100 % | 18 (2f3f8f1) |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 18 (2f3f8f1) |
-| SRAM production pattern | every reachable bit at 0 and 1 | 100 % of each coefficient SRAM, 56.25 % of the ring SRAM | `make arraytest` (CI), run 15 |
+| Compute clock, setup, `func` | 8.51 ns at slow, typical, fast | +0.389 / +1.743 / +2.534 ns | +0.361 / +1.723 / +2.521 ns |
+| Hold, `func` (slow / typical / fast) | 0.05 ns uncertainty | +0.273 / +0.138 / +0.073 ns | +0.264 / +0.147 / +0.056 ns |
+| Scan shift, `shift` at 40 ns |  | setup +24.79 ns (slow), hold +0.073 ns (fast) | setup +24.12 ns (slow), hold +0.056 ns (fast) |
+| APB crossing (`make worst-paths`) | 8.51 ns bound | +0.613 ns | +0.635 ns |
+| Port budgets (`make worst-paths`) | wave 4.3, gate 3.4, probe 3.8, APB 9 ns | worst +0.389 ns (`wave_in_valid`) | worst +0.361 ns (`wave_in_valid`) |
+| Step loop (step cycles minus 256 / lanes), bench `workload` | at most 11 | 7 (`step_cycles` 39) | 7 (`step_cycles` 39) |
+| Lanes, bench `workload` | at least 4 | 8 | 8 |
+| Insertion delay, every flop and SRAM clock pin, slow (`scripts/clock_report.tcl`) | at most 2.7 ns | 2.263 ns (fast 0.971 ns) | 2.378 ns (fast 1.100 ns) |
+| Clock skew, same pins, slow | at most 0.6 ns | 0.468 ns (fast 0.192 ns) | 0.493 ns (fast 0.283 ns) |
+| Clock pin slew, typical | at most 150 ps |  | 90.2 ps |
+| Static IR drop, fed at the chip grid's crossings | 3 % per rail | 0.063 % (0.76 mV) | 0.066 % (0.80 mV) |
+| Outline, pins, pin order | die area 2,479,305 um2; 1.1 equal to 1.0 | 1929.12 x 1285.20 um | equal to 1.0 (`[frozen]`) |
+| Starting utilization (`scripts/check_targets.tcl`) | 53 % | 53.00 % | 53.12 % (new RTL, same outline) |
+| Aspect ratio | 1.5 | 1.501 (height in whole rows) | 1.501 |
+| Cells | about 30,000 | 31,069 synthesized, 39,597 placed | 31,307 synthesized, 40,511 placed, 27,887 decap besides |
+| Decap, spares |  | none | 886.0 pF; 290 spare cells |
+| DRC (main and extra rules), LVS | clean | clean | clean |
+| Antennas, stricter deck at the SRAM nets (`make antenna`) | ratio at most 220 | worst 207.2, none over 220 | worst 205.5, none over 220 |
+| Power on the workload |  | 15.03 mW | 16.04 mW (clock network 7.96 mW) |
+| Coverage | 90 % lines and branches | 100 % / 100 % | 100 % / 100 % (538 lines, 208 branches) |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 27 of 30, 19 of 20 |
+| SRAM production pattern (`make arraytest`, CI) | every reachable bit at 0 and 1 | 100 % of each coefficient SRAM, 56.25 % of the ring SRAM | same (run 15, CI) |
 
 The macro is one flat level, so there is no hierarchy whose flat timing the
 project would have to check on top of sign-off's. Run records are in `runs/`,
@@ -98,24 +87,24 @@ with the table in `runs/runs.rst`, and the sign-off figures in
 
 ## Open, weak or not checked
 
-- Release 1.1's layout has not been built or signed off (see above).
-- Release 1.0's timing models leave out the macro's own 5 % on-chip
-  variation, so against the derated block they ask for up to 227 ps less
-  setup and 140 ps less hold at the inputs (slow, `wave_*`). The integration
-  notes give the margin per port group that the top must hold with them. The
-  new generator fixes this from release 1.1 on. Clock-to-output can be up to
-  1.34 ps early at slow, and the clock tree paths stay underated.
-- With no line pair enabled for about 512 steps, the 10-bit set leads wrap
-  positive for the next 512 steps, and a pair enabled then holds
+- With no line pair enabled for about 512 steps in a run, the 10-bit set
+  leads wrap positive for the next 512 steps, and a pair enabled then holds
   `wave_in_ready` low, refuses raises and reads without waiting for its set.
-  Found by reading the RTL, not simulated, not fixed. An accepted
-  `LINE_ENABLE` change during a run is not tested.
-- The spare-flop condition of the target check and scan flush (scan enable
-  on a tie-low cell) has not been seen to fail on a bad input, and the scan
-  flush was not run with spares.
-- Decap and spares raised the workload power from 15.03 to 15.96 mW and moved
-  the worst hold to a ring SRAM input (+0.052 ns) in run 22; the clock's
-  share was not measured.
+  Found by reading the RTL, not simulated, not fixed in release 1.1, since
+  the RTL was frozen for it before this was found; a start command resets
+  the leads. An accepted `LINE_ENABLE` change during a run is not tested.
+- The ECO routes the whole layout again, because the detailed router does
+  not read the flow's own wires back in a new session (DRT-1010, then
+  277,848 violations on run 25's layout). An ECO that keeps the other wires,
+  as a metal-only change would need, has therefore not been shown to work
+  here; the plan's metal-only steps are untried.
+- The ECO judges clock pins with the flow's repair constraints, which read
+  189 ps at typical where sign-off read 154 ps, so it buffered two pins that
+  sign-off passed.
+- The power rose from 15.03 to 16.04 mW with decap, spares and the ECO.
+  Release 1.1's clock network takes 7.96 mW of it (run 26); release 1.0's
+  share was not recorded, so the rise is not broken down. Spare flops are
+  clock sinks, and one of them is the latest sink at both corners.
 - Three mutants of the 30 drawn over all modules survive, and one of the 20 in
   control (run 20). Two are proved equivalent (`make proofs`), and one changes
   only a latency that the interface note leaves open (run 15).
@@ -130,9 +119,8 @@ with the table in `runs/runs.rst`, and the sign-off figures in
   code as the stitching script, so a fault in that tracer would not show
   there. The scan flush runs both clocks at one period and would not see a
   mixed chain either. No ATPG patterns were generated.
-- The timing ECO (`make eco`) ran once on run 17's layout and found nothing
-  to repair. Its repair and routing of changed nets have not been shown to
-  work.
+- Clock-to-output arcs in the models can be up to 1.64 ps early at slow, and
+  the models' clock tree paths are not derated.
 - The views were not tried in a top-level run, and the hand-off SDC names
   registers inside the macro as reference pins.
 
@@ -151,8 +139,8 @@ database, checks the floorplan and scan targets on the detailed placement,
 and runs the four-state reset simulation. It takes about eight minutes at 8
 threads.
 
-`make signoff` rebuilds the layout from a clean checkout to GDS (about 55
-minutes at 8 threads), writes the hand-off views, runs the full `signoff`
+`make signoff` rebuilds the layout from a clean checkout to GDS and runs the
+ECO on it (about 45 and 35 minutes at 8 threads), writes the hand-off views, runs the full `signoff`
 (about 20 minutes), then the scan chain flush, the four-state reset check,
 the clock report at both corners, the floorplan and scan targets, the views
 check, the stricter antenna check and the worst-path report, and fails if any
@@ -162,14 +150,14 @@ after it.
 Other targets: `make cases`, `make synth`, `make floorplan`, `make place`,
 `make route`, `make gds`, `make views`, `make views-check`, `make pins`
 (writes `doc/pins.rst`), `make abstracts` (refreshes `views/`), `make
-antenna`, `make worst-paths`, `make clock-report`, `make eco` (a scripted
-hold and setup ECO on the routed database with sign-off's extraction, not
-used by the released layout), `make rc-fit` (fits the wire estimate to a
+antenna`, `make worst-paths`, `make clock-report`, `make eco` (the
+scripted ECO on the routed layout, whose result is the released layout), `make rc-fit` (fits the wire estimate to a
 sign-off run), `make power-sources`, `make spares` (writes `doc/spares.rst`),
 `make start-def` (writes the frozen check's start file). Each own check has a target that shows
 it failing on a bad input: `xcheck-fault`, `scan-flush-fault`,
-`targets-fault`, `clock-report-fault`, `views-check-fault`,
-`antenna-fault`, `arraytest-fault`, `proofs-fault`.
+`scan-flush-spare-fault`, `targets-fault`, `targets-spare-fault`,
+`clock-report-fault`, `views-check-fault`, `antenna-fault`,
+`arraytest-fault`, `proofs-fault`.
 
 Tools that the project needs, as installed on the build machine:
 OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, the IHP SG13G2
