@@ -276,11 +276,11 @@ Runs
      - 664,333 cell area
    * - 27 make signoff from a clean checkout, release
      - 2026-12-24
-     - see record
-     - see record
-     - see record
-     - 
-     - 
-     - 
-     - 
-     - 
+     - fbc8c0f (layout), f757886, 2750d05
+     - SIGNOFF PASS twice (make signoff, --release), own checks passed
+     - +0.361 (slow, sign-off)
+     - 0.00
+     - +0.056 (fast)
+     - 0
+     - 0
+     - 664,333 cell area

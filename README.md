@@ -17,9 +17,11 @@ strobe. The macro holds five 512x64 SRAMs and about 31,000 synthesized cells.
 Release 1.1 is the layout of run 26, built from commit fbc8c0f (its views and sign-off
 figures committed at f757886): the flow's
 routed layout of run 25 with a scripted ECO on top (`make eco`). `make
-signoff` from a clean checkout rebuilt it, gave `SIGNOFF PASS` and passed
-every project script, and `signoff run --release` passed on the same layout
-(run 27). It replaces release 1.0 with the same outline, pins and pin order
+signoff` from a clean checkout rebuilt it byte for byte, gave `SIGNOFF PASS`
+(33 checks) and passed every project script (scan flush, four-state reset
+check, clock report, floorplan and scan targets, views check, stricter
+antenna check, worst-path report), and `signoff run --release` passed on the
+same layout (run 27). Later commits change documents and run records only. It replaces release 1.0 with the same outline, pins and pin order
 (sign-off's `[frozen]` check against release 1.0's layout, through a cut-down
 copy of its DEF, `signoff/start/huahine_sss_1.0.def`, written by `make
 start-def`), the same five SRAMs, clocks and modes. Closed in this release:
