@@ -314,7 +314,7 @@ derates against the derated block's arrival within 2 ps (kinder fails), and
 the clock tree paths. ``make views-check-fault`` shows it failing on a LEF pin
 moved to another layer, on a fast model that is the slow one renamed, on the
 writer's model without the derates, and on one hold arc lowered by 10 ps. On
-run 25's views the check passed (run 26). The differences that it does not
+run 26's views the check passed (runs 26 and 27). The differences that it does not
 count as failures are the ideal clock edge, the clock tree paths without
 derates, and these:
 

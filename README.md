@@ -48,7 +48,8 @@ start-def`), the same five SRAMs, clocks and modes. Closed in this release:
   detailed router does not read the flow's own wires back in a new session
   (run 26).
 
-Release 1.0 stays buildable: check out commit 2f3f8f1 in a clean clone and
+Release 1.0 is the layout of run 17, built from commit 2f3f8f1 and signed
+off in runs 18 and 19. It stays buildable: check out commit 2f3f8f1 in a clean clone and
 run `make signoff` (run 19 rebuilt it byte for byte that way), then `make
 release`. Its figures stand beside 1.1's below.
 
