@@ -110,4 +110,9 @@ scan-flush-spare-fault`` on the first build's netlist (``TRACE FAIL: spare
 flop spare_apb_slave_00_flop_0 has its scan enable not tied low``), while
 the flush itself passed on 4,321 flops in 2,672 shift cycles.
 
+.. image:: 25-release-1.1-layout.png
+
+The picture is the routed layout of the second build drawn by
+``flow/scripts/layout_png.py``.
+
 The two misses are mended by the ECO of run 26.

@@ -69,7 +69,7 @@ and 27 (commit fbc8c0f), unless the row says otherwise.
 | Lanes, bench `workload` | at least 4 | 8 | 8 |
 | Insertion delay, every flop and SRAM clock pin, slow (`scripts/clock_report.tcl`) | at most 2.7 ns | 2.263 ns (fast 0.971 ns) | 2.378 ns (fast 1.100 ns) |
 | Clock skew, same pins, slow | at most 0.6 ns | 0.468 ns (fast 0.192 ns) | 0.493 ns (fast 0.283 ns) |
-| Clock pin slew, typical | at most 150 ps |  | 90.2 ps |
+| Clock pin slew, typical | at most 150 ps | not recorded | 90.2 ps |
 | Static IR drop, fed at the chip grid's crossings | 3 % per rail | 0.063 % (0.76 mV) | 0.066 % (0.80 mV) |
 | Outline, pins, pin order | die area 2,479,305 um2; 1.1 equal to 1.0 | 1929.12 x 1285.20 um | equal to 1.0 (`[frozen]`) |
 | Starting utilization (`scripts/check_targets.tcl`) | 53 % | 53.00 % | 53.12 % (new RTL, same outline) |
