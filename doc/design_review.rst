@@ -10,8 +10,10 @@ with a failing case were kept, and each finding below gives that case. A
 second pass over the plan against the requirements added R2-1 and R2-2, and
 later findings came from bench cases run on the RTL (V-1) and from reading
 release 1.0's run records as a production hand-off (P-1 to P-5) and from
-building release 1.1 (P-6, P-7). No requirement was
-eased for any of them.
+building release 1.1 (P-6, P-7). The change of release 1.2 was reviewed the
+same way: a reviewer with only the requirements, the interface note and the
+change worked cases through it, and found C-1 to C-7, and the bench found
+C-8. No requirement was eased for any of them.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +214,76 @@ for them.
        found with sign-off's extraction, and the flow's route stage routes
        the layout again.
      - Sign-off ``electrical`` and ``clocks`` on runs 26 and 27
+   * - P-8
+     - Release 1.1 counts inbound sets from the start command whether or not a
+       pair is enabled. After about 512 steps with no pair enabled the 10-bit
+       leads wrap, and a pair enabled then refuses its enabling write or holds
+       ``wave_in_ready`` low and reads waves before their set arrives
+       (bench run ``enable`` on release 1.1's RTL: the write of
+       ``LINE_ENABLE`` = 3 after 600 steps ends with ``apb_pslverr`` = 1).
+     - Serious
+     - Release 1.2 restarts the inbound counts at every change of the pairs in
+       force and holds them cleared while no pair is in force, by a
+       metal-only ECO on release 1.1's layout.
+     - Bench run ``enable`` (fails on release 1.1's RTL, run 28)
+   * - C-1
+     - A pair that stays enabled restarts with the others, so a partner that
+       changed nothing and runs three sets ahead has those sets dropped and its
+       waves arrive three steps early from then on.
+     - Serious
+     - None in logic: a start set for each pair does not fit in the spares.
+       The interface note requires both ends of every pair to change together
+       and gives the halt, write, run procedure.
+     - Interface note (Changing the enabled pairs), integration notes
+   * - C-2
+     - Both instances halted and rewritten, then run in either order: the
+       first beat of the new pairs from the instance that runs first was taken
+       under the old pairs and dropped at the other's restart, so the exchange
+       is one step off.
+     - Serious
+     - With the solver idle, ``wave_in_ready`` is low while a written change
+       waits for its step start, so the beat waits on the port.
+     - Bench run ``enable`` (halted change)
+   * - C-3
+     - Disabling the last pair on one instance while its partner still sends
+       leaves the partner's beats on the port, which can stall the partner.
+     - Serious
+     - None in logic. The interface note states that a partner which keeps
+       running with the old pairs does not fit the rule.
+     - Interface note (Changing the enabled pairs)
+   * - C-4
+     - The note defined step ``e`` against the previous step, so a change
+       loaded by a start command looked like a second restart at step 0.
+     - Moderate
+     - The note compares with the copy in force, whether a step start or a
+       start command loaded it.
+     - Interface note
+   * - C-5
+     - With the last pair disabled, a beat taken in cycle ``S + 1`` is written
+       to the ring and can set ``STATUS.LINE_ERROR``, where the note said it
+       was discarded.
+     - Minor
+     - The note states what happens to that beat.
+     - Interface note
+   * - C-6
+     - The note said the counts were cleared in ``S + 1``, but ``wave_in_ready``
+       in ``S + 2`` and a raise checked in ``S + 1`` still use the old counts.
+     - Minor
+     - The note gives both cycles.
+     - Interface note
+   * - C-7
+     - The section on incident waves still counted steps from the start
+       command only and cleared the long-run flag only at a start.
+     - Minor
+     - The section counts from the last start command or change of the pairs.
+     - Interface note
+   * - C-8
+     - A first form of the change held ``wave_in_ready`` low whenever the
+       written pairs differed from those in force. Written during a run before
+       the partner's last old set for step ``e`` arrived, it stalled step
+       ``e - 1`` for that set while ready stayed low, and the solver hung
+       (bench run ``enable``, no transfer for 100,000 cycles).
+     - Serious
+     - Ready is held low only while the solver is idle (``RUN`` = 0 and no
+       step active). During a run it follows the ready rule.
+     - Bench run ``enable``

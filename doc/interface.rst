@@ -270,7 +270,8 @@ Line pair ``p`` (``LINE_ENABLE`` bit ``p`` set) carries line ends ``2p`` and
 in ascending pair order, with no step tag.
 
 Inbound beats are counted into sets. The ``m``-th complete set (``m`` from 0
-after a start command) is stored in ring slot ``m mod 256``. A set is complete
+after a start command or a change of the pairs in force, see `Changing the
+enabled pairs`_) is stored in ring slot ``m mod 256``. A set is complete
 with the beat of the highest enabled pair. The pair of each beat is taken from
 this order, not from ``wave_in_line``. A beat whose ``wave_in_line`` differs
 from the expected pair sets ``STATUS.LINE_ERROR`` and is stored as the
@@ -278,17 +279,20 @@ expected pair.
 
 The incident wave of line end ``k`` for step ``n`` is wave ``k mod 2`` of set
 ``n - DELAY_k`` if ``n >= DELAY_k``, and zero before that, with the delay in
-force for that read. Step 256 lies beyond every delay, so a flag set once it is
-reached, and cleared only by reset or a start command, keeps the decision
-unaffected by any counter wrapping. A delay raised before step 256 therefore
-gives zero again until the step reaches the new delay. A line end whose pair is disabled reads zero. The waves
+force for that read. Here steps and sets are counted from the last start
+command or change of the pairs in force. Step 256 lies beyond every delay, so a
+flag set once it is reached, and cleared by reset, a start command or a change
+of the pairs, keeps the decision unaffected by any counter wrapping. A delay raised before step 256 therefore
+gives zero again until the step reaches the new delay. A line end whose pair is disabled reads zero (from the step after the
+change takes effect). The waves
 for step ``n+1`` are read late in step ``n``. If set ``n + 1 - DELAY_k`` is
 not complete by then, the compute pipeline stalls until it is.
 
 Inbound beats follow the valid/ready rule: a beat that is offered stays on the
 port unchanged until it is taken. ``wave_in_ready`` is registered. It is high
 only when the compute domain is out of reset, at least one pair is enabled in
-the shadow copy of ``LINE_ENABLE``, and the next set ``m`` satisfies
+the shadow copy of ``LINE_ENABLE``, the solver is running or the written
+``LINE_ENABLE`` equals that copy, and the next set ``m`` satisfies
 ``m <= r + 255 - D``. Here ``r`` is the lowest step number whose incident
 waves have not been read, and ``D`` is the larger of two delays: the largest
 delay among the enabled line ends in the shadow copies (the delays in force)
@@ -320,6 +324,75 @@ largest one. With a partner that keeps the ring full, a raise is refused
 until the solver has read further. Software that must raise the delay then
 halts both instances, writes the delay after a start command (which empties
 the ring) and before the partner sends its first set, and runs again.
+
+Changing the enabled pairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to ``LINE_ENABLE`` is shadowed like the other step settings, so it
+takes effect at the next step start. Let step ``e``, with start cycle ``S``,
+be the first step that starts with a shadow copy of ``LINE_ENABLE`` other than
+the copy in force before it, whether a step start or a start command loaded
+that copy. A start command restarts the inbound side anyway, so a change that
+it loads needs nothing more. At step ``e`` the inbound side restarts as after
+a start command:
+
+* The inbound set count, the read step count ``r`` and the long-run flag are
+  cleared in cycle ``S + 1``, and beats that are still waiting to be written
+  to the ring are dropped. A raise whose check falls in cycle ``S + 1`` is
+  still judged on the counts before the clear.
+* Set ``m`` after the change belongs to step ``e + m``. The incident wave of
+  line end ``k`` for step ``n > e`` is wave ``k mod 2`` of set
+  ``n - e - DELAY_k`` if ``n - e >= DELAY_k``, and zero before that. The
+  long-run flag is set again when ``n - e`` reaches 256.
+* Step ``e`` itself uses the waves read late in step ``e - 1`` under the old
+  pairs, so a line end whose pair is disabled at step ``e`` reads zero from
+  step ``e + 1``.
+* Beats taken up to cycle ``S`` belong to the old pairs and are not used after
+  the change. The first beat taken after cycle ``S`` is the first beat of set
+  0, for the lowest enabled pair. In cycle ``S + 2`` ``wave_in_ready`` still
+  follows the counts before the clear, and from ``S + 3`` the ready rule with
+  the cleared counts.
+* While the solver is idle (``RUN`` = 0 and no step between its start and its
+  last write-back) and the written ``LINE_ENABLE`` differs from the copy in
+  force, ``wave_in_ready`` is low, so that no beat of the new pairs is taken
+  before the restart. A running solver may still wait for a set of the old
+  pairs, so during a run ready is left to the ready rule.
+
+This applies to every change of the pairs in force: a pair enabled when none
+was, a second pair enabled beside a running one, one of two pairs disabled,
+the last pair disabled and one pair exchanged for the other. A pair that stays
+enabled across the change restarts too, so its line ends also read zero until
+step ``e + DELAY_k``. A write that leaves the pairs in force as they were
+changes nothing, and a second write before the next step start replaces the
+first.
+
+While no pair is in force the inbound side is held in the cleared state,
+``wave_in_ready`` is low and every line end reads zero. When the last pair is
+disabled during a run, a beat taken in cycle ``S + 1`` is not counted, but it
+is still written to the ring and checked against its expected pair, so it can
+set ``STATUS.LINE_ERROR``. No count advances, so
+a gap of any length (past 512 and past 1,024 steps) leaves nothing to wrap,
+and a pair enabled after the gap is judged by the raise rule with ``m = 0`` and
+``r = 1``, which every delay passes.
+
+Beats carry no step tag, so both ends of a pair must change together. With
+another instance of this macro as the partner, software writes ``RUN`` = 0 to
+every instance that exchanges beats with this one, waits until each shows
+``BUSY`` = 0 at the same ``STEP_COUNT`` and every outbound beat has been
+taken, writes ``LINE_ENABLE`` on each and then writes ``RUN`` = 1 to each, in
+any order. With ``STEP_PERIOD`` other than 0 the last step must have started
+at least ``STEP_PERIOD`` cycles before, so that each instance starts its next
+step as soon as ``RUN`` is set. The first set that each side then
+takes is its partner's output of step ``e``. A change written during a run
+counts every beat taken up to cycle ``S`` as old, so a partner must not send
+a set of the new pairs before that, and must have sent every set of the old
+pairs that step ``e - 1`` reads, since that step waits for them. A partner that
+keeps running with the old pairs does not fit this rule. Its sets after the
+change are counted from 0 at whatever step it has reached, so its waves arrive
+with the wrong delay, and while no pair is in force here its beats wait on the
+port and can stall it. Release 1.1 counts sets from the start command across
+every change and keeps counting while no pair is enabled, so after about 512
+such steps its 10-bit counts wrap (see the integration notes).
 
 Delay 1 lets a partner's step ``n`` output reach our step ``n+1``. The
 integration notes give the fabric latency that this allows.
