@@ -7,7 +7,7 @@ export NUM_CORES ?= 8
 # CONTINUOUS INTEGRATION
 test: ci
 
-ci: check-cases function arraytest proofs ci-flow early targets xcheck
+ci: check-cases function eco12-function arraytest proofs ci-flow early targets xcheck
 
 # MODEL AND CASES
 cases:
@@ -29,6 +29,7 @@ early: place-gp
 
 include flow/flow.mk
 include flow/views.mk
+include flow/release12.mk
 
 # OWN CHECKS
 xcheck:

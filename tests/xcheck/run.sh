@@ -14,7 +14,8 @@ models=(
   "$cells/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
   "$cells/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 )
-read -r -a sources < <(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+design=${XCHECK_DESIGN:-design.json}
+read -r -a sources < <(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 
 iverilog -g2012 -o "$out/xcheck.vvp" -s huahine_sss_xcheck_tb "${models[@]}" "${sources[@]}" \
   tests/xcheck/huahine_sss_xcheck_tb.sv > "$out/compile.log" 2>&1 || { cat "$out/compile.log"; exit 1; }
