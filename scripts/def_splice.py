@@ -1,0 +1,70 @@
+"""Replace the wiring of some nets in a DEF by their wiring in another DEF of the same design."""
+import argparse
+import re
+from pathlib import Path
+
+parser = argparse.ArgumentParser()
+parser.add_argument("base", help="DEF whose nets are kept")
+parser.add_argument("routed", help="DEF that holds the new wiring")
+parser.add_argument("nets", help="file with one net name a line")
+parser.add_argument("out")
+args = parser.parse_args()
+
+NAME = re.compile(r"^\s*-\s+(\S+)")
+
+
+def nets_section(lines):
+    start = next(i for i, line in enumerate(lines) if re.match(r"^NETS\s+\d+\s*;", line))
+    end = next(i for i in range(start, len(lines)) if lines[i].startswith("END NETS"))
+    return start, end
+
+
+def entries(lines, start, end):
+    found = {}
+    index = start + 1
+    while index < end:
+        match = NAME.match(lines[index])
+        if not match:
+            index += 1
+            continue
+        first = index
+        while not lines[index].rstrip().endswith(";"):
+            index += 1
+        found[match.group(1)] = (first, index + 1)
+        index += 1
+    return found
+
+
+base = Path(args.base).read_text().splitlines(keepends=True)
+routed = Path(args.routed).read_text().splitlines(keepends=True)
+wanted = [line.strip() for line in Path(args.nets).read_text().splitlines() if line.strip()]
+
+base_start, base_end = nets_section(base)
+routed_start, routed_end = nets_section(routed)
+base_entries = entries(base, base_start, base_end)
+routed_entries = entries(routed, routed_start, routed_end)
+
+missing = [name for name in wanted if name not in base_entries or name not in routed_entries]
+if missing:
+    raise SystemExit(f"def_splice: nets missing from a DEF: {' '.join(missing[:10])}")
+
+replaced = {}
+for name in wanted:
+    first, last = routed_entries[name]
+    block = routed[first:last]
+    if not any("ROUTED" in line for line in block):
+        raise SystemExit(f"def_splice: net {name} has no wiring in {args.routed}")
+    replaced[base_entries[name][0]] = (base_entries[name][1], block)
+
+out = []
+index = 0
+while index < len(base):
+    if index in replaced:
+        end, block = replaced[index]
+        out.extend(block)
+        index = end
+        continue
+    out.append(base[index])
+    index += 1
+Path(args.out).write_text("".join(out))
+print(f"def_splice: {len(wanted)} nets take their wiring from {args.routed}")
