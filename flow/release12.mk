@@ -40,7 +40,7 @@ eco12-synth: eco12-source
 # GDS of the variant. The ECO runs again only when its inputs change in content.
 ECO12_WORK = $(ECO12_DIR)/work
 ECO12_ROUTE_ITERATIONS ?= 10
-ECO12_LOW_LAYER_ADJUSTMENT ?= 0.9
+ECO12_LOW_LAYER_ADJUSTMENT ?= 1.0
 eco12_key = sha256sum $(eco_results)/6_final.odb $(ECO12_PATCH) flow/scripts/metal_eco.tcl \
   flow/scripts/metal_eco_route.tcl flow/scripts/metal_eco_load.tcl scripts/def_splice.py | cut -c1-64; \
   echo $(ECO12_ROUTE_ITERATIONS) $(ECO12_LOW_LAYER_ADJUSTMENT)

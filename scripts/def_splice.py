@@ -53,7 +53,10 @@ for name in wanted:
     first, last = routed_entries[name]
     block = routed[first:last]
     if not any("ROUTED" in line for line in block):
-        raise SystemExit(f"def_splice: net {name} has no wiring in {args.routed}")
+        pins = sum(line.count("(") for line in block)
+        if pins > 1:
+            raise SystemExit(f"def_splice: net {name} has no wiring in {args.routed}")
+        print(f"def_splice: net {name} keeps {pins} pin and no wire")
     replaced[base_entries[name][0]] = (base_entries[name][1], block)
 
 out = []

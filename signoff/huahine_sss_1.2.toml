@@ -64,9 +64,18 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The patch changes 34 nets: 14 new ones, the 9 nets of the start command's buffer tree whose ring loads move,
-# the start command itself, the two pairs in force that gain the new loads, and the 8 tie nets of the spares
-# whose inputs leave or join them.
+# The ECO routes 56 nets. The patch changes 49: 21 new ones, the 9 nets of the start command's buffer tree whose
+# ring loads move, the start command, the pairs in force and as written (4), RUN, the step-active flag, the ready
+# flop's input and 11 tie nets of the ring spares whose inputs leave or join them. The other 7 had wires over
+# spare outputs that the patch connects, and the router named them in its violations (flow/scripts/metal_eco_route.tcl).
 [[goal]]
 figure = "nets_rerouted"
-max = 34
+max = 56
+
+[[rebuilt]]
+committed = "views/1.2/huahine_sss.lef"
+built = "build/views-1.2/huahine_sss.lef"
+
+[[rebuilt]]
+committed = "views/1.2/huahine_sss_*.lib"
+built = "build/views-1.2/huahine_sss_*.lib"

@@ -76,12 +76,13 @@ foreach net [$block getNets] {
 puts "ECO route: $held nets held as $shapes fixed shapes, [dict size $changed] nets to route"
 
 # ROUTING
-# Global routing does not count the held wires, which fill most of Metal2 and Metal3 in the logic, so it is
-# steered to Metal4 and Metal5, and the detailed router drops to the pins from there.
+# Global routing does not count the held wires, which fill most of Metal2 and Metal3 in the logic, and long
+# Metal3 runs broke the antenna rule at the loads' gates, where no diode may be added. Metal2 and Metal3 are
+# therefore closed to global routing, and the detailed router drops to the pins from Metal4 and Metal5.
 source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment Metal2 $::env(ECO12_LOW_LAYER_ADJUSTMENT)
 set_global_routing_layer_adjustment Metal3 $::env(ECO12_LOW_LAYER_ADJUSTMENT)
-global_route -verbose
+global_route -verbose -allow_congestion
 repair_antennas -jumper_only
 detailed_route -droute_end_iter $::env(ECO12_ROUTE_ITERATIONS) -verbose 1 -output_drc $work/route_drc.rpt
 # Antennas may not be mended with diodes, since no cell may be added, so a violating net's global route gets
