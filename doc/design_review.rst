@@ -12,8 +12,9 @@ later findings came from bench cases run on the RTL (V-1) and from reading
 release 1.0's run records as a production hand-off (P-1 to P-5) and from
 building release 1.1 (P-6, P-7). The change of release 1.2 was reviewed the
 same way: a reviewer with only the requirements, the interface note and the
-change worked cases through it, and found C-1 to C-7, and the bench found
-C-8. No requirement was eased for any of them.
+change worked cases through it, and found C-1 to C-7. The bench found C-8
+and the first layout of the change C-9. No requirement was eased for any of
+them.
 
 .. list-table::
    :header-rows: 1
@@ -241,8 +242,8 @@ for them.
        under the old pairs and dropped at the other's restart, so the exchange
        is one step off.
      - Serious
-     - With the solver idle, ``wave_in_ready`` is low while a written change
-       waits for its step start, so the beat waits on the port.
+     - Between steps, ``wave_in_ready`` is low while a written change waits
+       for its step start, so the beat waits on the port.
      - Bench run ``enable`` (halted change)
    * - C-3
      - Disabling the last pair on one instance while its partner still sends
@@ -263,13 +264,15 @@ for them.
        to the ring and can set ``STATUS.LINE_ERROR``, where the note said it
        was discarded.
      - Minor
-     - The note states what happens to that beat.
-     - Interface note
+     - ``wave_in_ready`` is low in ``S + 1`` with a change in force, since it
+       is held low between steps while the change waits.
+     - Interface note, bench run ``enable``
    * - C-6
      - The note said the counts were cleared in ``S + 1``, but ``wave_in_ready``
        in ``S + 2`` and a raise checked in ``S + 1`` still use the old counts.
      - Minor
-     - The note gives both cycles.
+     - The note gives the cycles (``S + 1`` to ``S + 3`` with the registered
+       restart of C-9).
      - Interface note
    * - C-7
      - The section on incident waves still counted steps from the start
@@ -284,6 +287,16 @@ for them.
        ``e - 1`` for that set while ready stayed low, and the solver hung
        (bench run ``enable``, no transfer for 100,000 cycles).
      - Serious
-     - Ready is held low only while the solver is idle (``RUN`` = 0 and no
-       step active). During a run it follows the ready rule.
+     - Ready is held low only between steps. During a step it follows the
+       ready rule.
      - Bench run ``enable``
+   * - C-9
+     - The first layout of the change built the restart from the pairs in
+       force through four spare gates and a driver into the ring's accept
+       logic, which feeds ``wave_in_ready``: setup at slow missed by 5.745 ns
+       (run 29).
+     - Serious
+     - The restart is registered in a spare flop beside the ready flop, from
+       the start register's input, so the counts clear one cycle later
+       (``S + 2``).
+     - Run 29 timing table, sign-off ``slack``

@@ -291,7 +291,7 @@ not complete by then, the compute pipeline stalls until it is.
 Inbound beats follow the valid/ready rule: a beat that is offered stays on the
 port unchanged until it is taken. ``wave_in_ready`` is registered. It is high
 only when the compute domain is out of reset, at least one pair is enabled in
-the shadow copy of ``LINE_ENABLE``, the solver is running or the written
+the shadow copy of ``LINE_ENABLE``, a step is active or the written
 ``LINE_ENABLE`` equals that copy, and the next set ``m`` satisfies
 ``m <= r + 255 - D``. Here ``r`` is the lowest step number whose incident
 waves have not been read, and ``D`` is the larger of two delays: the largest
@@ -337,9 +337,9 @@ it loads needs nothing more. At step ``e`` the inbound side restarts as after
 a start command:
 
 * The inbound set count, the read step count ``r`` and the long-run flag are
-  cleared in cycle ``S + 1``, and beats that are still waiting to be written
-  to the ring are dropped. A raise whose check falls in cycle ``S + 1`` is
-  still judged on the counts before the clear.
+  cleared in cycle ``S + 2``, and beats that are still waiting to be written
+  to the ring are dropped. A raise whose check falls in cycle ``S + 1`` or
+  ``S + 2`` is still judged on the counts before the clear.
 * Set ``m`` after the change belongs to step ``e + m``. The incident wave of
   line end ``k`` for step ``n > e`` is wave ``k mod 2`` of set
   ``n - e - DELAY_k`` if ``n - e >= DELAY_k``, and zero before that. The
@@ -347,16 +347,15 @@ a start command:
 * Step ``e`` itself uses the waves read late in step ``e - 1`` under the old
   pairs, so a line end whose pair is disabled at step ``e`` reads zero from
   step ``e + 1``.
-* Beats taken up to cycle ``S`` belong to the old pairs and are not used after
-  the change. The first beat taken after cycle ``S`` is the first beat of set
-  0, for the lowest enabled pair. In cycle ``S + 2`` ``wave_in_ready`` still
-  follows the counts before the clear, and from ``S + 3`` the ready rule with
-  the cleared counts.
-* While the solver is idle (``RUN`` = 0 and no step between its start and its
-  last write-back) and the written ``LINE_ENABLE`` differs from the copy in
-  force, ``wave_in_ready`` is low, so that no beat of the new pairs is taken
-  before the restart. A running solver may still wait for a set of the old
-  pairs, so during a run ready is left to the ready rule.
+* Between steps (from a step's last write-back to the next step start, and
+  while the solver is halted), ``wave_in_ready`` is low while the written
+  ``LINE_ENABLE`` differs from the copy in force, so it is low in cycle
+  ``S + 1``. During a step it follows the ready rule, since the step may still
+  wait for a set of the old pairs. Beats taken up to cycle ``S`` belong to the
+  old pairs and are not used after the change. The first beat taken after
+  cycle ``S + 1`` is the first beat of set 0, for the lowest enabled pair. In
+  cycle ``S + 3`` ``wave_in_ready`` still follows the counts before the clear,
+  and from ``S + 4`` the ready rule with the cleared counts.
 
 This applies to every change of the pairs in force: a pair enabled when none
 was, a second pair enabled beside a running one, one of two pairs disabled,
@@ -367,10 +366,7 @@ changes nothing, and a second write before the next step start replaces the
 first.
 
 While no pair is in force the inbound side is held in the cleared state,
-``wave_in_ready`` is low and every line end reads zero. When the last pair is
-disabled during a run, a beat taken in cycle ``S + 1`` is not counted, but it
-is still written to the ring and checked against its expected pair, so it can
-set ``STATUS.LINE_ERROR``. No count advances, so
+``wave_in_ready`` is low and every line end reads zero. No count advances, so
 a gap of any length (past 512 and past 1,024 steps) leaves nothing to wrap,
 and a pair enabled after the gap is judged by the raise rule with ``m = 0`` and
 ``r = 1``, which every delay passes.
@@ -380,13 +376,12 @@ another instance of this macro as the partner, software writes ``RUN`` = 0 to
 every instance that exchanges beats with this one, waits until each shows
 ``BUSY`` = 0 at the same ``STEP_COUNT`` and every outbound beat has been
 taken, writes ``LINE_ENABLE`` on each and then writes ``RUN`` = 1 to each, in
-any order. With ``STEP_PERIOD`` other than 0 the last step must have started
-at least ``STEP_PERIOD`` cycles before, so that each instance starts its next
-step as soon as ``RUN`` is set. The first set that each side then
+any order. The first set that each side then
 takes is its partner's output of step ``e``. A change written during a run
 counts every beat taken up to cycle ``S`` as old, so a partner must not send
-a set of the new pairs before that, and must have sent every set of the old
-pairs that step ``e - 1`` reads, since that step waits for them. A partner that
+a set of the new pairs before step ``e`` starts here, and must have sent every
+set of the old pairs that step ``e - 1`` reads, since that step waits for them
+(the first outbound beat of step ``e`` is a safe sign for the partner). A partner that
 keeps running with the old pairs does not fit this rule. Its sets after the
 change are counted from 0 at whatever step it has reached, so its waves arrive
 with the wrong delay, and while no pair is in force here its beats wait on the

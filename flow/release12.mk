@@ -37,7 +37,10 @@ eco12-synth: eco12-source
 # LAYOUT ECO
 # Three sessions: the edit on release 1.1's database, the routing of the changed nets in a scratch session with
 # every other wire held, and the reading of the spliced DEF. The flow then writes the final reports, netlist and
-# GDS of the variant. The ECO runs again only when its inputs change in content.
+# GDS of the variant. The ECO runs again only when its inputs change in content. The routing must end without a
+# violation. OpenROAD's antenna count is printed, and sign-off and make antenna judge the GDS, since no diode may
+# be added. Release 1.1's database holds the supply pins after the signal pins, VSS before VDD, and the abstract
+# lists pins in the database's order, so the spliced DEF puts them there too.
 ECO12_WORK = $(ECO12_DIR)/work
 ECO12_ROUTE_ITERATIONS ?= 10
 ECO12_LOW_LAYER_ADJUSTMENT ?= 1.0
@@ -66,12 +69,12 @@ eco12: eco eco12-synth
 	    ECO12_WORK=$(ECO12_WORK) ECO12_ROUTE_ITERATIONS=$(ECO12_ROUTE_ITERATIONS) ECO12_LOW_LAYER_ADJUSTMENT=$(ECO12_LOW_LAYER_ADJUSTMENT) ECO12_FREE=$(ECO12_WORK)/free.txt \
 	    > $(ECO12_WORK)/route_again.log 2>&1 || { tail -n 5 $(ECO12_WORK)/route_again.log; exit 1; }; \
 	  grep '^ECO route' $(ECO12_WORK)/route_again.log; \
-	  grep -q '^ECO route: 0 violations, 0 antenna nets' $(ECO12_WORK)/route_again.log; \
+	  grep -q '^ECO route: 0 violations,' $(ECO12_WORK)/route_again.log; \
 	else \
-	  grep -q '^ECO route: 0 violations, 0 antenna nets' $(ECO12_WORK)/route.log; \
+	  grep -q '^ECO route: 0 violations,' $(ECO12_WORK)/route.log; \
 	fi; \
 	$(PYTHON) scripts/def_splice.py $(ECO12_WORK)/edited.def $(ECO12_WORK)/routed.def $(ECO12_WORK)/routed_nets.txt \
-	  $(ECO12_WORK)/final.def; \
+	  $(ECO12_WORK)/final.def --pins-last VSS VDD; \
 	$(eco12_make) run RUN_SCRIPT=flow/scripts/metal_eco_load.tcl RUN_LOG_NAME_STEM=eco_load ECO12_WORK=$(ECO12_WORK); \
 	cp $(eco_results)/6_final.sdc $(eco12_results)/6_1_fill.sdc; \
 	$(eco12_make) do-6_report; \

@@ -8,6 +8,7 @@ parser.add_argument("base", help="DEF whose nets are kept")
 parser.add_argument("routed", help="DEF that holds the new wiring")
 parser.add_argument("nets", help="file with one net name a line")
 parser.add_argument("out")
+parser.add_argument("--pins-last", nargs="*", default=[], help="pins moved to the end of PINS, in this order")
 args = parser.parse_args()
 
 NAME = re.compile(r"^\s*-\s+(\S+)")
@@ -69,5 +70,21 @@ while index < len(base):
         continue
     out.append(base[index])
     index += 1
-Path(args.out).write_text("".join(out))
+text = "".join(out)
+
+# A database read from a DEF keeps the DEF's pin order, and the abstract lists pins in that order.
+if args.pins_last:
+    start = text.index("\nPINS ") + 1
+    end = text.index("END PINS")
+    head, body = text[start:end].split("\n", 1)
+    pins = re.split(r"(?=^\s*- )", body, flags=re.M)
+    moved = []
+    for name in args.pins_last:
+        found = [pin for pin in pins if re.match(rf"\s*- {re.escape(name)} ", pin)]
+        if len(found) != 1:
+            raise SystemExit(f"def_splice: pin {name} found {len(found)} times")
+        moved.append(found[0])
+    kept = [pin for pin in pins if pin not in moved]
+    text = text[:start] + head + "\n" + "".join(kept) + "".join(moved) + text[end:]
+Path(args.out).write_text(text)
 print(f"def_splice: {len(wanted)} nets take their wiring from {args.routed}")

@@ -1,5 +1,5 @@
 # Release 1.2, metal-only ECO on release 1.1's routed layout. The ring's inbound counts restart when the line
-# pairs in force change and stay cleared while no pair is in force, and with the solver idle wave_in_ready is
+# pairs in force change and stay cleared while no pair is in force, and between steps wave_in_ready is
 # held low while a written pair change waits for the next step start. The patch builds these from spare cells of
 # the ring region and moves the ring's own inputs of the start command onto the new restart signal. No cell is
 # added, moved or removed. This stage edits the connections and writes a DEF in which only the changed nets lack wires.
@@ -107,15 +107,21 @@ foreach leaf [leaf_pins $start_net 1] {
   if {[llength $held] || [llength $other]} {
     utl::error FLW 961 "ECO: [pin_name $iterm] reaches the ring and also [lindex [concat $held $other] 0]"
   }
-  lappend moves [list $iterm $polarity]
+  set raise_path [expr {[llength $registers] > [llength $ring]}]
+  lappend moves [list $iterm $polarity $raise_path]
   dict set changed_nets [[$iterm getNet] getName] 1
 }
-set true_moves [lmap move $moves { if {![lindex $move 1]} continue; lindex $move 0 }]
+set direct_moves [lmap move $moves { if {![lindex $move 1] || ![lindex $move 2]} continue; lindex $move 0 }]
+set true_moves [lmap move $moves { if {![lindex $move 1] || [lindex $move 2]} continue; lindex $move 0 }]
 set inverted_moves [lmap move $moves { if {[lindex $move 1]} continue; lindex $move 0 }]
-utl::report "ECO: [llength $true_moves] ring inputs of the start command and [llength $inverted_moves] of its inverse"
+if {[llength [lmap move $moves { if {[lindex $move 1] || ![lindex $move 2]} continue; set move }]]} {
+  utl::error FLW 967 "ECO: an inverse load of the start command reaches the raise check"
+}
+utl::report "ECO: [expr {[llength $true_moves] + [llength $direct_moves]}] ring inputs of the start command, [llength $direct_moves] of them on the raise check's path, and [llength $inverted_moves] of its inverse"
 
 # SPARES
-# Group 00 of the ring region lies nearest to the ring's counters, group 01 nearest to its write side.
+# Group 00 of the ring region lies nearest to the ready flop and the ring's counters, group 01 nearest to its
+# write side.
 proc spare {name} {
   set inst [[ord::get_db_block] findInst spare_ring_$name]
   if {$inst eq "NULL"} {
@@ -151,16 +157,25 @@ proc attach {inst pin net} {
   dict set ::changed_nets [$net getName] 1
 }
 
-# Names in the database keep the DEF's escaped brackets.
+# Names in the database keep the DEF's escaped brackets. The pairs in force are taken after the buffer that the
+# shadow flop drives toward the ring, since the flop itself is weak.
+proc buffered {net} {
+  foreach iterm [sink_pins $net] {
+    if {[is_buffer [$iterm getInst]]} {
+      return [output_net [$iterm getInst]]
+    }
+  }
+  return $net
+}
 set enable_nets [lmap bit {0 1} {
-  [[$block findInst "u_regs.line_enable\\\[$bit\\\]\$_DFF_PN0_"] findITerm Q] getNet
+  buffered [[[$block findInst "u_regs.line_enable\\\[$bit\\\]\$_DFF_PN0_"] findITerm Q] getNet]
 }]
 
 # PAIRS SEEN ONE CYCLE BACK
 # The spare flops keep their reset tied off, as the RTL's flops of the pairs seen have no reset.
 set seen_nets {}
 foreach bit {0 1} {
-  set flop [spare 00_flop_$bit]
+  set flop [spare 01_flop_$bit]
   set seen [new_net eco_enable_seen_$bit]
   attach $flop D [lindex $enable_nets $bit]
   attach $flop Q $seen
@@ -192,20 +207,30 @@ attach $gate B1 $unchanged
 attach $gate Y $held
 
 # RESTART AND ITS INVERSE
-# ring_start = held | start, through a21o with one AND input tied high. The inverse is built three times, once
-# for each group of its loads, as ~(held | start).
-set restart [new_net eco_ring_start]
+# The restart is registered: ring_start <= start_next | held, through a21o with one AND input tied high, where
+# start_next is the start register's own input. The flop has no reset, as in the RTL.
+set start_next [[$start_register findITerm D] getNet]
+set restart_next [new_net eco_ring_start_next]
 set gate [spare 01_and_or]
 attach $gate A1 $held
 attach $gate A2 [tie_net 01 high]
-attach $gate B1 $start_net
-attach $gate X $restart
+attach $gate B1 $start_next
+attach $gate X $restart_next
+set restart [new_net eco_ring_start]
+set flop [spare 00_flop_0]
+attach $flop D $restart_next
+attach $flop Q $restart
+
+# Loads on the raise check's path take the flop's output directly, as they took the start register's.
+foreach iterm $direct_moves {
+  $iterm disconnect
+  $iterm connect $restart
+}
 
 # LOAD GROUPS
 # Loads are taken in order of x, eight at most for each driver, the cells' fanout limit, and each group gets the
 # nearest free driver. Restart drivers repeat the restart (buffers, and a mux with its select tied low).
-# Inverse drivers are inverters of the restart, a NOR2 of held and start, and an O21AI of the same with B1 tied
-# high.
+# Inverse drivers are inverters of the restart and NAND2 cells of it with B tied high.
 proc location {iterm} {
   lassign [[$iterm getInst] getLocation] x y
   return $x
@@ -287,18 +312,17 @@ drive_loads $true_moves {
 drive_loads $inverted_moves {
   {01_inverter Y {A restart}}
   {02_inverter Y {A restart}}
-  {02_nor Y {A held B start}}
-  {02_or_and Y {A1 held A2 start B1 high}}
+  {01_nand Y {A restart B high}}
+  {02_nand Y {A restart B high}}
 } eco_ring_start_inverse
 
 # READY WHILE A CHANGE WAITS
-# With the solver idle, wave_in_ready's next value is held low while the written pairs differ from those in
-# force: ready = ready_next & (equal | run | step_active), in group 00 beside the ready flop. One bit compares by
-# XOR2, the other by a mux between the bit and its inverse, and a NAND2 with B tied high is the last inverter.
+# Between steps, wave_in_ready's next value is held low while the written pairs differ from those in force:
+# ready = ready_next & (equal | step_active), in group 00 beside the ready flop. One bit compares by XOR2, the
+# other by a mux between the bit and its inverse, and a NAND2 with B tied high is the last inverter.
 set written_nets [lmap bit {0 1} {
   [[$block findInst "u_regs.line_enable_config\\\[$bit\\\]\$_DFF_PN0_"] findITerm Q] getNet
 }]
-set run_net [[[$block findInst {u_regs.run$_DFFE_PN0P_}] findITerm Q] getNet]
 set active_net [[[$block findInst {u_sequencer.step_active_q$_DFF_PN0_}] findITerm Q] getNet]
 
 set written_changed_0 [new_net eco_written_changed_0]
@@ -324,19 +348,12 @@ attach $gate A $written_changed_0
 attach $gate B $written_changed_1
 attach $gate Y $written_equal
 
-set solver_active [new_net eco_solver_active]
-set gate [spare 00_and_or]
-attach $gate A1 $run_net
-attach $gate A2 [tie_net 00 high]
-attach $gate B1 $active_net
-attach $gate X $solver_active
-
 set ready_flop [$block findInst {u_ring.wave_in_ready$_DFF_PN0_}]
 set ready_next [[$ready_flop findITerm D] getNet]
 set ready_held [new_net eco_ready_held]
 set gate [spare 00_or_and]
 attach $gate A1 $written_equal
-attach $gate A2 $solver_active
+attach $gate A2 $active_net
 attach $gate B1 $ready_next
 attach $gate Y $ready_held
 set ready_gated [new_net eco_ready_next]

@@ -87,9 +87,11 @@ repair_antennas -jumper_only
 detailed_route -droute_end_iter $::env(ECO12_ROUTE_ITERATIONS) -verbose 1 -output_drc $work/route_drc.rpt
 # Antennas may not be mended with diodes, since no cell may be added, so a violating net's global route gets
 # layer jumps and is routed again.
-if {[check_antennas]} {
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
   repair_antennas -jumper_only
   detailed_route -droute_end_iter $::env(ECO12_ROUTE_ITERATIONS) -verbose 1 -output_drc $work/route_drc.rpt
+  incr rounds
 }
 set antenna_nets [check_antennas -report_file $work/antennas.rpt]
 

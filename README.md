@@ -12,7 +12,32 @@ strobe. The macro holds five 512x64 SRAMs and about 31,000 synthesized cells.
 
 ![Routed layout of release 1.1](runs/26-eco-signoff.png)
 
-## Release 1.1
+## Release 1.2
+
+Release 1.2 is release 1.1's layout with a metal-only ECO ({{ECO_RUN}}, built from commit
+{{COMMIT}}). It fixes the line-pair fault that release 1.1 listed: with no pair
+enabled for about 512 steps the ring's 10-bit counts wrapped, and an
+accepted `LINE_ENABLE` change during a run was not specified. The interface
+note now specifies it (Changing the enabled pairs): every change of the pairs
+in force restarts the inbound side at the step that brings it into force,
+the counts stay cleared while no pair is in force, and between steps
+`wave_in_ready` is held low while a written change waits. Bench run `enable`
+fails on release 1.1's RTL and passes on 1.2's (run 28, review rows P-8 and
+C-1 to C-9).
+
+The change is built as a chip team builds a fix after the layout has been
+handed over. `rtl/`, the bench and the 1.1 flow are unchanged, so make still
+rebuilds release 1.1. The RTL and bench changes are `eco/release-1.2.patch`,
+which `make eco12-source` applies to a copy (`build/eco-1.2/source`), and the
+copy is synthesised as the reference netlist. `make eco12` then runs the
+ECO on release 1.1's routed database: it rewires {{SPARES}} spare cells of the ring
+region and their tie cells, adds, moves and removes no cell, and routes only
+the nets it changes plus the nets whose wires covered a spare output that it
+connects, with every other wire held ({{NETS}} nets). Sign-off's frozen check holds the
+base layers, pins, pin order and outline to release 1.1's layout, and its
+goals hold cells added, removed and moved at 0. Only metal and via layers
+differ from release 1.1's GDS ({{LAYERS}}).
+
 
 Release 1.1 is the layout of run 26, built from commit fbc8c0f (its views and sign-off
 figures committed at f757886): the flow's
