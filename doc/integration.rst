@@ -4,12 +4,14 @@ Huahine-SSS integration notes
 The chip carries four Huahine-SSS macros and the line-exchange fabric between
 them. These notes give what the top level needs to place, power, clock, time
 and test the four copies from the hand-off views, beyond the interface note.
-They describe release 1.1, the layout of run 26 (run 25's routed layout
-after the scripted ECO), which passed sign-off in run 26 and again from a
-clean checkout in run 27, unless a figure names
-another run. Release 1.1 replaces release 1.0 (run 17) with the same outline,
-pins and pin order, and the section `Changes from release 1.0`_ lists what
-the top sees differently.
+They describe release 1.2, the layout of run 29: release 1.1's layout (run
+26) with a metal-only ECO that fixes the line-pair fault, signed off in run
+30. A figure that names no run is run 29's or 30's where it changed from
+release 1.1, and run 26's where it did not. Release 1.2 takes the place of
+release 1.1 with the same cells in the same places, the same outline, pins,
+pin order and abstract, and the section `Changes from release 1.1`_ lists
+what the top takes in its place. Release 1.1 replaced release 1.0 (run 17)
+the same way, and `Changes from release 1.0`_ lists that step.
 
 Outline and pins
 ----------------
@@ -84,7 +86,10 @@ flops. Gate inputs are tied low by 116 tie cells and the gates are
 balanced by the tree builder, with reset tied inactive and scan enable tied
 low, off the chains. The table of every spare with its type and place is in
 ``doc/spares.rst``, which ``make spares`` generates from the routed database.
-The plan (Spare cells) gives the steps of a metal-only change.
+The plan (Spare cells) gives the steps of a metal-only change. Release 1.2's
+ECO uses 24 of them (13 in the ring groups and 11 in sequencer groups 01 and
+02, three of them flops, run 29). ``doc/spares.rst`` lists every spare as
+release 1.1 placed it, and the run 29 record lists the ones in use.
 
 Fill and density
 ----------------
@@ -117,8 +122,8 @@ the four solvers and the fabric against an insertion delay of at most 2.7 ns
 from the ``clk`` pin to every flop and SRAM clock pin, with skew within
 0.6 ns. Measured over every flop and the five SRAM clock pins with sign-off's
 extraction, the ``sg13g2_buf_4`` of the constraints at the pin and the late
-derate (``scripts/clock_report.tcl``, ``make clock-report``, run 26's
-layout):
+derate (``scripts/clock_report.tcl``, ``make clock-report``, run 30 on
+release 1.2's layout):
 
 .. list-table::
    :header-rows: 1
@@ -128,17 +133,19 @@ layout):
      - Earliest
      - Skew
    * - slow, 1.08 V, 125 C
-     - 2.378 ns
-     - 1.885 ns
-     - 0.493 ns
+     - 2.379 ns
+     - 1.863 ns
+     - 0.515 ns
    * - fast, 1.32 V, -40 C
      - 1.100 ns
-     - 0.817 ns
-     - 0.283 ns
+     - 0.807 ns
+     - 0.293 ns
 
 These count the 58 spare flops, which are clock sinks like any other flop,
-and a spare flop in the lanes is the latest sink at both corners. Release 1.0
-had 2.263 / 0.468 ns at slow and 0.971 / 0.192 ns at fast.
+and a spare flop in the lanes is the latest sink at both corners. Release 1.1
+had 2.378 / 0.493 ns at slow and 1.100 / 0.283 ns at fast, release 1.0
+2.263 / 0.468 and 0.971 / 0.192 ns. The ECO changed no clock net, and the
+earliest sink moved by 22 ps at slow.
 
 The timing models carry the macro's clock tree inside every arc
 (``write_timing_model`` times each setup, hold and clock-to-output from the
@@ -188,6 +195,20 @@ review finding V-1). ``LINE_ENABLE`` and ``LINE_END_k`` writes take one
 ``clk`` cycle more to complete than in release 1.0, since the macro checks a
 raise against the ring first.
 
+Release 1.2 changes the line pairs as the interface note specifies (Changing
+the enabled pairs). A change of the pairs in force restarts the inbound side
+at the step that brings it into force, every line end of an enabled pair
+reads zero until its delay is reached again, and no count runs while no pair
+is enabled. Beats carry no step tag, so both ends of every pair must change
+together. The safe way is to write ``RUN`` = 0 to every instance concerned,
+wait until each shows ``BUSY`` = 0 at the same ``STEP_COUNT`` and every
+outbound beat has been taken, write ``LINE_ENABLE`` on each and write
+``RUN`` = 1 to each in any order. Between steps ``wave_in_ready`` stays low
+while a written change waits, so an instance that runs first cannot have its
+first new beat taken under the old pairs. The fabric must hold a beat that is
+not taken. A partner that keeps running with the old pairs is not supported
+(design review C-1 and C-3).
+
 Port timing
 -----------
 
@@ -209,7 +230,8 @@ The budgets count from the mean clock arrival at the macro's registers. Every
 output leaves from a register. The gate inputs and the wave data are captured
 in registers at the macro edge. ``wave_in_valid`` and ``wave_out_ready`` act
 in the cycle they arrive, and ``wave_in_valid`` is the macro's worst setup
-path (+0.361 ns of slack at slow with the 4.3 ns budget, run 26).
+path (+0.328 ns of slack at slow with the 4.3 ns budget, run 29; +0.361 ns in
+release 1.1).
 
 The timing models carry the macro's own 5 % on-chip variation in their
 setup and hold arcs. ``write_timing_model`` sets the block's derates aside, so
@@ -444,16 +466,73 @@ Changes from release 1.0
   rose from 15.03 to 16.04 mW.
 - New timing: the figures in this note, from run 26.
 
+Changes from release 1.1
+------------------------
+
+The top takes release 1.2's GDS, netlist, SPEF and timing models in place of
+release 1.1's. The LEF abstract is byte for byte release 1.1's (run 30), so
+the floorplan, pin connections and power hook-up stay as they are.
+
+- Function: the line-pair change specified in the interface note (Changing
+  the enabled pairs) and in Line fabric above. Software that enables its
+  pairs before a start command and never changes them during a run sees no
+  difference.
+- Layout: no cell was added, removed, moved or resized, and the base layers
+  are release 1.1's (sign-off's frozen check, run 30). The ECO rerouted 60
+  nets. Measured on the two GDS files (``make eco12-layers``), only these
+  layers differ, all of them metal and via:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Layer (GDS number)
+       - Differing polygons
+       - XOR area
+     * - Metal1 (8/0)
+       - 17
+       - 0.25 um2
+     * - Via1 (19/0)
+       - 212
+       - 2.4 um2
+     * - Metal2 (10/0)
+       - 2,349
+       - 244.6 um2
+     * - Via2 (29/0)
+       - 533
+       - 13.1 um2
+     * - Metal3 (30/0)
+       - 1,508
+       - 991.7 um2
+     * - Via3 (49/0)
+       - 229
+       - 8.3 um2
+     * - Metal4 (50/0)
+       - 1,219
+       - 950.8 um2
+     * - Via4 (66/0)
+       - 253
+       - 9.1 um2
+     * - Metal5 (67/0)
+       - 488
+       - 2,180.3 um2
+
+  TopVia1, TopMetal1 and every base layer are unchanged. The Metal1 shapes are
+  the router's pin access at the cells whose inputs moved.
+- Timing: worst setup at slow +0.328 ns (release 1.1: +0.361 ns), worst hold
+  at fast +0.018 ns (+0.056 ns), both at the ports and registers named in
+  the run 29 record.
+
 Known weaknesses
 ----------------
 
-- With no line pair enabled for about 512 steps in a run, the 10-bit set
-  leads wrap, and a pair enabled after that holds ``wave_in_ready`` low,
-  refuses raises and reads without waiting for its set. Found by reading the
-  RTL, not simulated, not fixed. A start command resets the leads, so
-  software that enables its line pairs before it starts a run does not meet
-  it (also read from the RTL).
-- An accepted ``LINE_ENABLE`` change during a run is not tested.
+- A pair that stays enabled across a change of the pairs restarts with the
+  others and reads zero for its delay, and a partner that keeps running with
+  the old pairs is not supported (design review C-1 and C-3).
+- The bench does not place a beat in cycle ``S + 1`` of a change, checks no
+  raise in cycles ``S + 1`` and ``S + 2``, and runs the halt, write and run
+  procedure only with ``STEP_PERIOD`` = 0 (run 28).
+- Release 1.2's hold margin at fast is 18 ps, the ready hold's new paths are
+  the closest.
 - Clock-to-output arcs can be up to 1.64 ps early at slow, and the clock
   tree paths in the models are not derated.
 - The IR figure rests on the assumed 75.6 um TopMetal2 grid.

@@ -292,7 +292,8 @@ Inbound beats follow the valid/ready rule: a beat that is offered stays on the
 port unchanged until it is taken. ``wave_in_ready`` is registered. It is high
 only when the compute domain is out of reset, at least one pair is enabled in
 the shadow copy of ``LINE_ENABLE``, a step is active or the written
-``LINE_ENABLE`` equals that copy, and the next set ``m`` satisfies
+``LINE_ENABLE`` equals the shadow copy of the cycle before, and the next set
+``m`` satisfies
 ``m <= r + 255 - D``. Here ``r`` is the lowest step number whose incident
 waves have not been read, and ``D`` is the larger of two delays: the largest
 delay among the enabled line ends in the shadow copies (the delays in force)
@@ -349,8 +350,9 @@ a start command:
   step ``e + 1``.
 * Between steps (from a step's last write-back to the next step start, and
   while the solver is halted), ``wave_in_ready`` is low while the written
-  ``LINE_ENABLE`` differs from the copy in force, so it is low in cycle
-  ``S + 1``. During a step it follows the ready rule, since the step may still
+  ``LINE_ENABLE`` differs from the copy that was in force in the cycle
+  before, so it is low in cycle ``S + 1``, and after a start command that
+  loads a changed copy it stays low for one more cycle. During a step it follows the ready rule, since the step may still
   wait for a set of the old pairs. Beats taken up to cycle ``S`` belong to the
   old pairs and are not used after the change. The first beat taken after
   cycle ``S + 1`` is the first beat of set 0, for the lowest enabled pair. In

@@ -36,16 +36,15 @@ eco12-synth: eco12-source
 
 # LAYOUT ECO
 # Three sessions: the edit on release 1.1's database, the routing of the changed nets in a scratch session with
-# every other wire held, and the reading of the spliced DEF. The flow then writes the final reports, netlist and
-# GDS of the variant. The ECO runs again only when its inputs change in content. The routing must end without a
+# every other wire held, and the edited database taking the routed nets' wires. The flow then writes the final
+# reports, netlist and GDS of the variant. The ECO runs again only when its inputs change in content. The routing must end without a
 # violation. OpenROAD's antenna count is printed, and sign-off and make antenna judge the GDS, since no diode may
-# be added. Release 1.1's database holds the supply pins after the signal pins, VSS before VDD, and the abstract
-# lists pins in the database's order, so the spliced DEF puts them there too.
+# be added.
 ECO12_WORK = $(ECO12_DIR)/work
 ECO12_ROUTE_ITERATIONS ?= 10
 ECO12_LOW_LAYER_ADJUSTMENT ?= 1.0
 eco12_key = sha256sum $(eco_results)/6_final.odb $(ECO12_PATCH) flow/scripts/metal_eco.tcl \
-  flow/scripts/metal_eco_route.tcl flow/scripts/metal_eco_load.tcl scripts/def_splice.py | cut -c1-64; \
+  flow/scripts/metal_eco_route.tcl flow/scripts/metal_eco_load.tcl | cut -c1-64; \
   echo $(ECO12_ROUTE_ITERATIONS) $(ECO12_LOW_LAYER_ADJUSTMENT)
 
 .PHONY: eco12 eco12-timing
@@ -73,9 +72,9 @@ eco12: eco eco12-synth
 	else \
 	  grep -q '^ECO route: 0 violations,' $(ECO12_WORK)/route.log; \
 	fi; \
-	$(PYTHON) scripts/def_splice.py $(ECO12_WORK)/edited.def $(ECO12_WORK)/routed.def $(ECO12_WORK)/routed_nets.txt \
-	  $(ECO12_WORK)/final.def --pins-last VSS VDD; \
-	$(eco12_make) run RUN_SCRIPT=flow/scripts/metal_eco_load.tcl RUN_LOG_NAME_STEM=eco_load ECO12_WORK=$(ECO12_WORK); \
+	$(eco12_make) run RUN_SCRIPT=flow/scripts/metal_eco_load.tcl RUN_LOG_NAME_STEM=eco_load ECO12_WORK=$(ECO12_WORK) \
+	  > $(ECO12_WORK)/load.log 2>&1 || { tail -n 5 $(ECO12_WORK)/load.log; exit 1; }; \
+	grep '^ECO load' $(ECO12_WORK)/load.log; \
 	cp $(eco_results)/6_final.sdc $(eco12_results)/6_1_fill.sdc; \
 	$(eco12_make) do-6_report; \
 	$(eco12_make) do-gds; \

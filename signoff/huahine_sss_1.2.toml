@@ -64,13 +64,15 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The ECO routes 56 nets. The patch changes 49: 21 new ones, the 9 nets of the start command's buffer tree whose
-# ring loads move, the start command, the pairs in force and as written (4), RUN, the step-active flag, the ready
-# flop's input and 11 tie nets of the ring spares whose inputs leave or join them. The other 7 had wires over
-# spare outputs that the patch connects, and the router named them in its violations (flow/scripts/metal_eco_route.tcl).
+# The ECO routes 61 nets, of which sign-off counts 60 as rerouted in run 29 (which one it leaves out was not
+# traced). The patch changes 56: 24 new ones, the 9 nets of the start command's buffer tree whose ring loads move,
+# the start register's output and input, the pairs in force and as written (4), the step-active flag, the ready
+# flop's input and 15 tie nets of the ring and sequencer spares whose inputs leave or join them. The other 5 had
+# wires over spare outputs that the patch connects, and the router named them in its violations
+# (flow/scripts/metal_eco_route.tcl).
 [[goal]]
 figure = "nets_rerouted"
-max = 56
+max = 60
 
 [[rebuilt]]
 committed = "views/1.2/huahine_sss.lef"

@@ -120,27 +120,38 @@ if {[llength [lmap move $moves { if {[lindex $move 1] || ![lindex $move 2]} cont
 utl::report "ECO: [expr {[llength $true_moves] + [llength $direct_moves]}] ring inputs of the start command, [llength $direct_moves] of them on the raise check's path, and [llength $inverted_moves] of its inverse"
 
 # SPARES
-# Group 00 of the ring region lies nearest to the ready flop and the ring's counters, group 01 nearest to its
-# write side.
+# The pair-change logic and the restart flop take sequencer group 02, beside the shadow flops and the start
+# register, and sequencer group 01 next to it, so that the start register's input, which ends a tight path from the
+# APB crossing, gains only a short branch. Ring group 00 lies beside the ready flop, and the ring groups drive the
+# restart's loads.
 proc spare {name} {
-  set inst [[ord::get_db_block] findInst spare_ring_$name]
+  if {![string match sequencer_* $name]} {
+    set name ring_$name
+  }
+  set inst [[ord::get_db_block] findInst spare_$name]
   if {$inst eq "NULL"} {
-    utl::error FLW 962 "ECO: spare spare_ring_$name is missing"
+    utl::error FLW 962 "ECO: spare spare_$name is missing"
   }
   $inst setDoNotTouch 0
   return $inst
 }
 
 proc tie_net {group level} {
-  set net [[ord::get_db_block] findNet spare_ring_${group}_${level}_0]
+  if {![string match sequencer_* $group]} {
+    set group ring_$group
+  }
+  set net [[ord::get_db_block] findNet spare_${group}_${level}_0]
   if {$net eq "NULL"} {
-    utl::error FLW 963 "ECO: tie net spare_ring_${group}_${level}_0 is missing"
+    utl::error FLW 963 "ECO: tie net spare_${group}_${level}_0 is missing"
   }
   return $net
 }
 
 proc new_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 968 "ECO: net $name exists already"
+  }
   dict set ::changed_nets $name 1
   return $net
 }
@@ -157,25 +168,17 @@ proc attach {inst pin net} {
   dict set ::changed_nets [$net getName] 1
 }
 
-# Names in the database keep the DEF's escaped brackets. The pairs in force are taken after the buffer that the
-# shadow flop drives toward the ring, since the flop itself is weak.
-proc buffered {net} {
-  foreach iterm [sink_pins $net] {
-    if {[is_buffer [$iterm getInst]]} {
-      return [output_net [$iterm getInst]]
-    }
-  }
-  return $net
-}
+# Names in the database keep the DEF's escaped brackets. The shadow flops' own nets are used: their buffered copies
+# run to the ring, and a branch from there to the spares made a long trunk that broke the antenna rule at a load.
 set enable_nets [lmap bit {0 1} {
-  buffered [[[$block findInst "u_regs.line_enable\\\[$bit\\\]\$_DFF_PN0_"] findITerm Q] getNet]
+  [[$block findInst "u_regs.line_enable\\\[$bit\\\]\$_DFF_PN0_"] findITerm Q] getNet
 }]
 
 # PAIRS SEEN ONE CYCLE BACK
 # The spare flops keep their reset tied off, as the RTL's flops of the pairs seen have no reset.
 set seen_nets {}
 foreach bit {0 1} {
-  set flop [spare 01_flop_$bit]
+  set flop [spare sequencer_02_flop_$bit]
   set seen [new_net eco_enable_seen_$bit]
   attach $flop D [lindex $enable_nets $bit]
   attach $flop Q $seen
@@ -183,24 +186,32 @@ foreach bit {0 1} {
 }
 
 # PAIRS CHANGED OR NONE IN FORCE
-set difference_nets {}
-foreach bit {0 1} group {01 02} {
-  set gate [spare ${group}_xor]
-  set difference [new_net eco_enable_changed_$bit]
-  attach $gate A [lindex $enable_nets $bit]
-  attach $gate B [lindex $seen_nets $bit]
-  attach $gate X $difference
-  lappend difference_nets $difference
-}
+# Bit 0 compares by XOR2, bit 1 by a mux between the bit and its inverse.
+set difference_0 [new_net eco_enable_changed_0]
+set gate [spare sequencer_02_xor]
+attach $gate A [lindex $enable_nets 0]
+attach $gate B [lindex $seen_nets 0]
+attach $gate X $difference_0
+set seen_inverse_1 [new_net eco_enable_inverse_1]
+set gate [spare sequencer_02_inverter]
+attach $gate A [lindex $enable_nets 1]
+attach $gate Y $seen_inverse_1
+set difference_1 [new_net eco_enable_changed_1]
+set gate [spare sequencer_02_mux]
+attach $gate S [lindex $seen_nets 1]
+attach $gate A0 [lindex $enable_nets 1]
+attach $gate A1 $seen_inverse_1
+attach $gate X $difference_1
+set difference_nets [list $difference_0 $difference_1]
 set unchanged [new_net eco_enable_unchanged]
-set gate [spare 01_nor]
+set gate [spare sequencer_02_nor]
 attach $gate A [lindex $difference_nets 0]
 attach $gate B [lindex $difference_nets 1]
 attach $gate Y $unchanged
 
 # held = no pair in force, or a change: ~((enable_0 | enable_1) & unchanged)
 set held [new_net eco_ring_held]
-set gate [spare 01_or_and]
+set gate [spare sequencer_02_or_and]
 attach $gate A1 [lindex $enable_nets 0]
 attach $gate A2 [lindex $enable_nets 1]
 attach $gate B1 $unchanged
@@ -211,26 +222,35 @@ attach $gate Y $held
 # start_next is the start register's own input. The flop has no reset, as in the RTL.
 set start_next [[$start_register findITerm D] getNet]
 set restart_next [new_net eco_ring_start_next]
-set gate [spare 01_and_or]
+set gate [spare sequencer_02_and_or]
 attach $gate A1 $held
-attach $gate A2 [tie_net 01 high]
+attach $gate A2 [tie_net sequencer_02 high]
 attach $gate B1 $start_next
 attach $gate X $restart_next
 set restart [new_net eco_ring_start]
-set flop [spare 00_flop_0]
+set flop [spare sequencer_01_flop_0]
 attach $flop D $restart_next
 attach $flop Q $restart
 
-# Loads on the raise check's path take the flop's output directly, as they took the start register's.
+# Loads on the raise check's path take the flop's output directly, as they took the start register's. Two
+# sequencer buffers carry the restart to the ring groups, one to groups 00 and 01, one to group 02.
 foreach iterm $direct_moves {
   $iterm disconnect
   $iterm connect $restart
 }
+set restart_near [new_net eco_ring_start_near]
+set gate [spare sequencer_02_buffer]
+attach $gate A $restart
+attach $gate X $restart_near
+set restart_far [new_net eco_ring_start_far]
+set gate [spare sequencer_01_buffer]
+attach $gate A $restart
+attach $gate X $restart_far
 
 # LOAD GROUPS
 # Loads are taken in order of x, eight at most for each driver, the cells' fanout limit, and each group gets the
-# nearest free driver. Restart drivers repeat the restart (buffers, and a mux with its select tied low).
-# Inverse drivers are inverters of the restart and NAND2 cells of it with B tied high.
+# nearest free driver. Restart drivers repeat the restart (buffers, and muxes with the select tied low).
+# Inverse drivers are inverters and NAND2 cells with B tied high.
 proc location {iterm} {
   lassign [[$iterm getInst] getLocation] x y
   return $x
@@ -263,7 +283,7 @@ proc drive_group {driver pins name} {
   set net [new_net $name]
   foreach {pin source} $inputs {
     switch $source {
-      restart { attach $inst $pin $::restart }
+      restart { attach $inst $pin [expr {[string match 02_* $cell] ? $::restart_far : $::restart_near}] }
       held { attach $inst $pin $::held }
       start { attach $inst $pin $::start_net }
       high { attach $inst $pin [tie_net [string range $cell 0 1] high] }
@@ -317,9 +337,11 @@ drive_loads $inverted_moves {
 } eco_ring_start_inverse
 
 # READY WHILE A CHANGE WAITS
-# Between steps, wave_in_ready's next value is held low while the written pairs differ from those in force:
-# ready = ready_next & (equal | step_active), in group 00 beside the ready flop. One bit compares by XOR2, the
-# other by a mux between the bit and its inverse, and a NAND2 with B tied high is the last inverter.
+# Between steps, wave_in_ready's next value is held low while the written pairs differ from those in force a
+# cycle before: ready = ready_next & (equal | step_active), in group 00 beside the ready flop. The pairs come
+# from the flops of the pairs seen, since a branch of the shadow flops' own nets to this group slowed the
+# shadow, which starts the ready path (run 29). One bit compares by XOR2, the other by a mux between the bit and
+# its inverse.
 set written_nets [lmap bit {0 1} {
   [[$block findInst "u_regs.line_enable_config\\\[$bit\\\]\$_DFF_PN0_"] findITerm Q] getNet
 }]
@@ -328,17 +350,17 @@ set active_net [[[$block findInst {u_sequencer.step_active_q$_DFF_PN0_}] findITe
 set written_changed_0 [new_net eco_written_changed_0]
 set gate [spare 00_xor]
 attach $gate A [lindex $written_nets 0]
-attach $gate B [lindex $enable_nets 0]
+attach $gate B [lindex $seen_nets 0]
 attach $gate X $written_changed_0
 
-set enable_inverse_1 [new_net eco_enable_inverse_1]
+set enable_inverse_1 [new_net eco_ready_enable_inverse_1]
 set gate [spare 00_inverter]
-attach $gate A [lindex $enable_nets 1]
+attach $gate A [lindex $seen_nets 1]
 attach $gate Y $enable_inverse_1
 set written_changed_1 [new_net eco_written_changed_1]
 set gate [spare 00_mux]
 attach $gate S [lindex $written_nets 1]
-attach $gate A0 [lindex $enable_nets 1]
+attach $gate A0 [lindex $seen_nets 1]
 attach $gate A1 $enable_inverse_1
 attach $gate X $written_changed_1
 
@@ -348,20 +370,59 @@ attach $gate A $written_changed_0
 attach $gate B $written_changed_1
 attach $gate Y $written_equal
 
+# The hold joins the gate that drives the ready flop through its shallowest input, since its deepest one carries
+# the ready path: ready_next = ~(A | B | C | D) becomes ~(A | B | (C | hold) | D), with hold = ~(equal | active).
+proc cone_depth {net {seen {}}} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [is_register $driver]} {
+    return 0
+  }
+  set depth 0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set depth [expr {max($depth, [cone_depth [$iterm getNet]])}]
+    }
+  }
+  return [expr {$depth + 1}]
+}
+
 set ready_flop [$block findInst {u_ring.wave_in_ready$_DFF_PN0_}]
 set ready_next [[$ready_flop findITerm D] getNet]
-set ready_held [new_net eco_ready_held]
+foreach iterm [$ready_next getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set ready_gate [$iterm getInst]
+  }
+}
+set best ""
+foreach iterm [$ready_gate getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set depth [cone_depth [$iterm getNet]]
+  if {$best eq "" || $depth < $best_depth} {
+    set best $iterm
+    set best_depth $depth
+  }
+}
+utl::report "ECO: ready hold joins [pin_name $best], [set best_depth] levels deep"
+
+set ready_hold [new_net eco_ready_hold]
 set gate [spare 00_or_and]
 attach $gate A1 $written_equal
 attach $gate A2 $active_net
-attach $gate B1 $ready_next
-attach $gate Y $ready_held
-set ready_gated [new_net eco_ready_next]
-set gate [spare 00_nand]
-attach $gate A $ready_held
-attach $gate B [tie_net 00 high]
-attach $gate Y $ready_gated
-attach $ready_flop D $ready_gated
+attach $gate B1 [tie_net 00 high]
+attach $gate Y $ready_hold
+set ready_input [new_net eco_ready_input]
+set gate [spare 00_and_or]
+attach $gate A1 $ready_hold
+attach $gate A2 [tie_net 00 high]
+attach $gate B1 [$best getNet]
+attach $gate X $ready_input
+$best disconnect
+$best connect $ready_input
 
 # Used spares keep dont_touch, as every spare had.
 foreach inst [$block getInsts] {

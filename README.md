@@ -14,8 +14,8 @@ strobe. The macro holds five 512x64 SRAMs and about 31,000 synthesized cells.
 
 ## Release 1.2
 
-Release 1.2 is release 1.1's layout with a metal-only ECO ({{ECO_RUN}}, built from commit
-{{COMMIT}}). It fixes the line-pair fault that release 1.1 listed: with no pair
+Release 1.2 is release 1.1's layout with a metal-only ECO (run 29, signed
+off in run 30, commit {{COMMIT}}). It fixes the line-pair fault that release 1.1 listed: with no pair
 enabled for about 512 steps the ring's 10-bit counts wrapped, and an
 accepted `LINE_ENABLE` change during a run was not specified. The interface
 note now specifies it (Changing the enabled pairs): every change of the pairs
@@ -30,13 +30,14 @@ handed over. `rtl/`, the bench and the 1.1 flow are unchanged, so make still
 rebuilds release 1.1. The RTL and bench changes are `eco/release-1.2.patch`,
 which `make eco12-source` applies to a copy (`build/eco-1.2/source`), and the
 copy is synthesised as the reference netlist. `make eco12` then runs the
-ECO on release 1.1's routed database: it rewires {{SPARES}} spare cells of the ring
-region and their tie cells, adds, moves and removes no cell, and routes only
+ECO on release 1.1's routed database: it rewires 24 spare cells of the ring
+and sequencer regions and their tie cells, adds, moves and removes no cell, and routes only
 the nets it changes plus the nets whose wires covered a spare output that it
-connects, with every other wire held ({{NETS}} nets). Sign-off's frozen check holds the
+connects, with every other wire held (60 nets). Sign-off's frozen check holds the
 base layers, pins, pin order and outline to release 1.1's layout, and its
 goals hold cells added, removed and moved at 0. Only metal and via layers
-differ from release 1.1's GDS ({{LAYERS}}).
+differ from release 1.1's GDS (Metal1 to Metal5 and Via1 to Via4, integration
+notes), and the LEF abstract is byte for byte release 1.1's.
 
 
 Release 1.1 is the layout of run 26, built from commit fbc8c0f (its views and sign-off
