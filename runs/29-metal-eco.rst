@@ -90,8 +90,22 @@ in ns, at the ring's registers and ``wave_in_ready``.
    ring group 00 (1.12 ns slew, 1.05 ns).
 #. The hold joins the last gate through its shallowest input instead
    (``ready_next = ~(A | (B | hold) | C | D)``), which had 4.5 ns of slack,
-   and the last gate drives the ready flop as in release 1.1. This is
-   release 1.2.
+   and the last gate drives the ready flop as in release 1.1: +0.328 ns.
+   Sign-off's frozen, equiv, antenna, electrical, slack and clocks checks
+   passed on it, but the stricter antenna check (``make antenna``) found a
+   ratio of 744 at a coefficient-store mux. A new Metal3 wire of the restart
+   ran over a minimum-area patch of a held net (``net14807``), a short. The
+   routing session had turned the held wires into fixed shapes through the
+   path iterator, which leaves out these patches, so the router did not see
+   them.
+#. The held nets' 66,273 patches are read from the DEF as fixed shapes too.
+   This is release 1.2.
+
+An earlier form of the last stage read the spliced DEF into a new database.
+Its wiring was the same, but the database lost release 1.1's module
+hierarchy: names with a ``/`` inside them lost their escape in the views'
+SPEF, and the views check found 17,022 nets without parasitics. The last
+stage now loads the routed wires into the edited database itself.
 
 Result
 ------

@@ -42,6 +42,8 @@ puts $stream [join [lsort [dict keys $changed]] \n]
 close $stream
 
 # HELD WIRES
+set tech [[ord::get_db] getTech]
+set held_wires [dict create]
 set held 0
 set shapes 0
 foreach net [$block getNets] {
@@ -69,11 +71,31 @@ foreach net [$block getNets] {
       incr shapes
     }
   }
+  dict set held_wires [$net getName] $swire
   odb::dbWire_destroy $wire
   $net setSpecial
   incr held
 }
-puts "ECO route: $held nets held as $shapes fixed shapes, [dict size $changed] nets to route"
+
+# The path iterator leaves out the small patches that the router added for minimum area, so they are read from
+# the DEF, or a new wire could run over them.
+set stream [open $work/edited.def]
+set text [read $stream]
+close $stream
+set nets_text [string range $text [string first "\nNETS " $text] [string first "\nEND NETS" $text]]
+set patches 0
+foreach entry [lrange [split [regsub -all {\n\s*- } $nets_text "\x01"] "\x01"] 1 end] {
+  set name [lindex [split [string trim $entry]] 0]
+  if {![dict exists $held_wires $name]} continue
+  set swire [dict get $held_wires $name]
+  foreach {match layer x y x1 y1 x2 y2} [regexp -all -inline \
+      {(\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $entry] {
+    odb::dbSBox_create $swire [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] \
+      [expr {$y + $y2}] NONE
+    incr patches
+  }
+}
+puts "ECO route: $held nets held as $shapes fixed shapes and $patches patches, [dict size $changed] nets to route"
 
 # ROUTING
 # Global routing does not count the held wires, which fill most of Metal2 and Metal3 in the logic, and long
