@@ -134,18 +134,17 @@ release 1.2's layout):
      - Skew
    * - slow, 1.08 V, 125 C
      - 2.379 ns
-     - 1.863 ns
-     - 0.515 ns
+     - 1.885 ns
+     - 0.494 ns
    * - fast, 1.32 V, -40 C
      - 1.100 ns
-     - 0.807 ns
-     - 0.293 ns
+     - 0.817 ns
+     - 0.283 ns
 
 These count the 58 spare flops, which are clock sinks like any other flop,
 and a spare flop in the lanes is the latest sink at both corners. Release 1.1
 had 2.378 / 0.493 ns at slow and 1.100 / 0.283 ns at fast, release 1.0
-2.263 / 0.468 and 0.971 / 0.192 ns. The ECO changed no clock net, and the
-earliest sink moved by 22 ps at slow.
+2.263 / 0.468 and 0.971 / 0.192 ns. The ECO changed no clock net.
 
 The timing models carry the macro's clock tree inside every arc
 (``write_timing_model`` times each setup, hold and clock-to-output from the
@@ -230,7 +229,7 @@ The budgets count from the mean clock arrival at the macro's registers. Every
 output leaves from a register. The gate inputs and the wave data are captured
 in registers at the macro edge. ``wave_in_valid`` and ``wave_out_ready`` act
 in the cycle they arrive, and ``wave_in_valid`` is the macro's worst setup
-path (+0.328 ns of slack at slow with the 4.3 ns budget, run 29; +0.361 ns in
+path (+0.316 ns of slack at slow with the 4.3 ns budget, run 29; +0.361 ns in
 release 1.1).
 
 The timing models carry the macro's own 5 % on-chip variation in their
@@ -241,7 +240,8 @@ raises each check arc by the difference. No model is kinder than the derated
 block (views check, within 2 ps). The top therefore adds no margin of its own
 for the macro's inputs, and must not derate the models' check arcs again
 (``set_timing_derate -cell_check``), which would count the variation twice.
-The largest margin now carried per group (run 26's views, in ps):
+The largest margin now carried per group (run 30's views of release 1.2, in
+ps; release 1.1's differ by 0.3 ps at most):
 
 .. list-table::
    :header-rows: 1
@@ -257,9 +257,9 @@ The largest margin now carried per group (run 26's views, in ps):
      - 34.4
      - 34.4
    * - ``wave_*``
-     - 224.7
+     - 224.4
      - 137.9
-     - 96.5
+     - 96.4
      - 59.5
    * - ``gate_*``
      - 141.9
@@ -495,20 +495,20 @@ the floorplan, pin connections and power hook-up stay as they are.
        - 212
        - 2.4 um2
      * - Metal2 (10/0)
-       - 2,349
-       - 244.6 um2
+       - 2,364
+       - 244.1 um2
      * - Via2 (29/0)
-       - 533
+       - 535
        - 13.1 um2
      * - Metal3 (30/0)
-       - 1,508
-       - 991.7 um2
+       - 1,515
+       - 994.8 um2
      * - Via3 (49/0)
        - 229
        - 8.3 um2
      * - Metal4 (50/0)
        - 1,219
-       - 950.8 um2
+       - 951.0 um2
      * - Via4 (66/0)
        - 253
        - 9.1 um2
@@ -518,9 +518,10 @@ the floorplan, pin connections and power hook-up stay as they are.
 
   TopVia1, TopMetal1 and every base layer are unchanged. The Metal1 shapes are
   the router's pin access at the cells whose inputs moved.
-- Timing: worst setup at slow +0.328 ns (release 1.1: +0.361 ns), worst hold
-  at fast +0.018 ns (+0.056 ns), both at the ports and registers named in
-  the run 29 record.
+- Timing (run 29, read one corner a session as sign-off reads it): worst
+  setup at slow +0.316 ns at ``wave_in_valid`` (release 1.1: +0.361 ns), worst
+  hold at fast +0.044 ns (+0.056 ns). ``wave_in_ready``'s own path lost 0.49
+  ns at slow and keeps +0.696 ns.
 
 Known weaknesses
 ----------------
@@ -531,8 +532,7 @@ Known weaknesses
 - The bench does not place a beat in cycle ``S + 1`` of a change, checks no
   raise in cycles ``S + 1`` and ``S + 2``, and runs the halt, write and run
   procedure only with ``STEP_PERIOD`` = 0 (run 28).
-- Release 1.2's hold margin at fast is 18 ps, the ready hold's new paths are
-  the closest.
+- Release 1.2's worst hold at fast is +44 ps, 12 ps less than release 1.1's.
 - Clock-to-output arcs can be up to 1.64 ps early at slow, and the clock
   tree paths in the models are not derated.
 - The IR figure rests on the assumed 75.6 um TopMetal2 grid.

@@ -110,4 +110,53 @@ stage now loads the routed wires into the edited database itself.
 Result
 ------
 
-{{RESULT}}
+``make eco12`` on commit {{COMMIT}}, 8 threads::
+
+   ECO: 29 ring inputs of the start command, 1 of them on the raise check's path, and 17 of its inverse
+   ECO: ready hold joins _17863_/B, 2 levels deep
+   ECO: 56 nets changed
+   ECO route: 40147 nets held as 499271 fixed shapes and 66273 patches, 56 nets to route
+   ECO route: 7 violations, 0 antenna nets, 4 held nets in the violations: issue_set\[0\] net1655 _06193_ u_ring.g_entry\[1\].entry_q\[3\]
+   ECO route: 40143 nets held as 499227 fixed shapes and 66270 patches, 60 nets to route
+   ECO route: 0 violations, 0 antenna nets, 0 held nets in the violations:
+   ECO load: wires of 57 nets taken from the routing session
+
+Detailed routing took 3 min 38 s in the first pass (151, 41, 27, then 7
+violations, all Metal2 at spare outputs) and 2 min 14 s in the second (136,
+31, 20, 0), with Metal2 and Metal3 closed to global routing. Three of the 60
+routed nets keep no wire (a buffer and two tie cells lost every load). The
+whole ``make eco12``, with synthesis of the copy, the two passes, the final
+report and the GDS, took about 12 minutes.
+
+Slack and clock-pin slew, one corner a session as sign-off reads them
+(``make eco12-timing``, ns):
+
+=======  ====================  =========  =========  ========  ========
+Corner   Endpoints             Setup 1.1  Setup 1.2  Hold 1.1  Hold 1.2
+=======  ====================  =========  =========  ========  ========
+slow     ring registers        +0.361     +0.316     +0.539    +0.536
+slow     ``wave_in_ready``     +1.188     +0.696     +1.015    +1.020
+slow     raise check           +2.137     +2.129     +0.684    +0.685
+slow     design                +0.361     +0.316     +0.264    +0.191
+typ      design                +1.723     +1.702     +0.147    +0.089
+fast     design                +2.521     +2.512     +0.056    +0.044
+=======  ====================  =========  =========  ========  ========
+
+The worst setup path is still the one from ``wave_in_valid`` into the ring's
+registers. It lost 45 ps, and the cause was not traced. The largest clock-pin slew at typical is 90.8 ps
+(90.2 ps in release 1.1).
+
+Layers that differ from release 1.1's GDS (``make eco12-layers``, XOR per
+layer): Metal1 to Metal5 and Via1 to Via4, nothing else; the integration
+notes give the table. The LEF abstract written from the layout is byte for
+byte release 1.1's.
+
+.. image:: 29-eco-region.png
+
+The changed region: new and rerouted wires on Metal2 and Metal3 in blue and
+on Metal4 and Metal5 in red, the spares used in green, the cells whose inputs
+moved in orange, SRAMs in grey. The sequencer groups are at the left, the
+ring groups at the top and right.
+
+Not done: a clean checkout's ``make signoff`` of both releases (run 30 ran
+in the working tree).

@@ -116,20 +116,24 @@ with the table in `runs/runs.rst`, and the sign-off figures in
 
 ## Open, weak or not checked
 
-- With no line pair enabled for about 512 steps in a run, the 10-bit set
-  leads wrap positive for the next 512 steps, and a pair enabled then holds
-  `wave_in_ready` low, refuses raises and reads without waiting for its set.
-  Found by reading the RTL, not simulated, not fixed in release 1.1, since
-  the RTL was frozen for it before this was found; a start command resets
-  the leads. An accepted `LINE_ENABLE` change during a run is not tested.
-- The ECO routes the whole layout again, because the detailed router does
-  not read the flow's own wires back in a new session (DRT-1010, then
-  277,848 violations on run 25's layout). An ECO that keeps the other wires,
-  as a metal-only change would need, has therefore not been shown to work
-  here; the plan's metal-only steps are untried.
-- The ECO judges clock pins with the flow's repair constraints, which read
-  189 ps at typical where sign-off read 154 ps, so it buffered two pins that
-  sign-off passed.
+- Release 1.1 keeps the line-pair fault (10-bit leads wrap after about 512
+  steps with no pair enabled); release 1.2 fixes it. In release 1.2 a pair
+  that stays enabled across a change restarts with the others and reads zero
+  for its delay, and a partner that keeps running with the old pairs is not
+  supported (design review C-1, C-3). The bench places no beat in cycle
+  `S + 1` of a change, checks no raise in cycles `S + 1` and `S + 2`, and
+  runs the halt, write and run procedure only with `STEP_PERIOD` = 0 (run 28).
+- Release 1.2's ECO had five held nets routed again, because their wires
+  covered spare outputs that it connects, and its routing stage relies on
+  reading the held nets' minimum-area patches from the DEF (run 29).
+- Release 1.1's scripted ECO judged clock pins in a session with three
+  corners loaded, where OpenROAD reports the slow corner's slew at every
+  corner (189 ps where the typical corner gives 154 ps), so it buffered two
+  pins that sign-off passed. Release 1.2's ECO reads timing one corner a
+  session (`flow/scripts/metal_eco_timing.tcl`).
+- `make signoff` from a clean checkout, which now builds and signs off both
+  releases, has not been run for release 1.2. Its sign-off and own checks
+  ran in the working tree on the layout that make builds (run 30).
 - The power rose from 15.03 to 16.04 mW with decap, spares and the ECO.
   Release 1.1's clock network takes 7.96 mW of it (run 26); release 1.0's
   share was not recorded, so the rise is not broken down. Spare flops are
