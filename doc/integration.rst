@@ -478,8 +478,8 @@ the floorplan, pin connections and power hook-up stay as they are.
   pairs before a start command and never changes them during a run sees no
   difference.
 - Layout: no cell was added, removed, moved or resized, and the base layers
-  are release 1.1's (sign-off's frozen check, run 30). The ECO rerouted 60
-  nets. Measured on the two GDS files (``make eco12-layers``), only these
+  are release 1.1's (sign-off's frozen check, run 30). The ECO routed 60
+  nets (sign-off counts 59 as rerouted). Measured on the two GDS files (``make eco12-layers``), only these
   layers differ, all of them metal and via:
 
   .. list-table::

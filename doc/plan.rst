@@ -303,24 +303,33 @@ a 2-input mux, XOR and two scan flops. Gate inputs are tied low and the gates
 are ``dont_touch``. The flops are clocked by their region's clock, with reset
 tied inactive and scan enable tied low, and stay off the chains.
 
-A metal-only change uses the group beside the logic that it touches, and only
-Metal1 to TopMetal1 and their vias change. The ECO reads ``6_final.odb``,
-starts ``global_route -start_incremental``, moves the spare's inputs from their
-tie net to the new nets and connects its output, destroys the wires of every
-touched net, ends the incremental global route and runs ``detailed_route``. It
-is written as ``6_1_fill.odb`` of a new variant and signed off with a
-``[frozen]`` table that keeps the base layers. A spare flop used with reset
-takes its domain's synchronized reset in place of the tie.
+A metal-only change uses the groups beside the logic that it touches, and
+only Metal1 to TopMetal1 and their vias change. Release 1.2's ECO (run 29)
+works this way:
 
-Run 26 showed that the detailed router does not read this flow's routed
-wires back in a new session (DRT-1010 on off-grid pin access at the SRAM pins
-and ports, then 277,848 violations on the wires that it kept), so the steps
-above do not work as written. A metal-only change would have to hold every
-other wire outside the router, for example by routing only the changed nets
-in a scratch session from the DEF, with the held nets made special, and
-splicing their wiring back. That is untried. The timing ECO of release 1.1
-(``make eco``) therefore keeps the placement and routes every signal net again
-with the flow's route stage, which is not a metal-only change.
+- The edit reads release 1.1's ``6_final.odb``, moves the spares' inputs from
+  their tie nets to the new nets, connects their outputs, moves the changed
+  loads, and destroys the wires of every touched net.
+- A scratch session reads the edited DEF, turns every other net's wires and
+  minimum-area patches into fixed special wiring, and routes the changed nets
+  with Metal2 and Metal3 closed to global routing (long runs there broke the
+  antenna rule, and no diode may be added). Held nets named in the first
+  pass's violations, whose wires cover a spare output, are routed in a second
+  pass.
+- The routed wires are loaded into the edited database, which keeps release
+  1.1's hierarchy and object order, and written as ``6_1_fill.odb`` of a new
+  variant. Sign-off's ``[frozen]`` table keeps the base layers, pins, pin order
+  and outline.
+
+Logic that ends at a tight path must sit by it: a spare gate far from its
+loads added up to 5.7 ns in run 29. A spare flop used without reset keeps its
+reset tied off.
+
+The incremental global and detailed route on the routed database does not
+serve, because the detailed router does not read this flow's routed wires
+back in a new session (run 26: DRT-1010, then 277,848 violations). The timing
+ECO of release 1.1 (``make eco``) therefore keeps the placement and routes
+every signal net again, which is not a metal-only change.
 
 Power grid
 ----------

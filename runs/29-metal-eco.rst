@@ -110,7 +110,7 @@ stage now loads the routed wires into the edited database itself.
 Result
 ------
 
-``make eco12`` on commit {{COMMIT}}, 8 threads::
+``make eco12`` on commit bae6f82, 8 threads::
 
    ECO: 29 ring inputs of the start command, 1 of them on the raise check's path, and 17 of its inverse
    ECO: ready hold joins _17863_/B, 2 levels deep

@@ -284,3 +284,33 @@ Runs
      - 0
      - 0
      - 664,333 cell area
+   * - 28 bench run enable on release 1.1 and on the 1.2 RTL
+     - 2026-12-24
+     - working tree (patch of bae6f82)
+     - Bench; fails on 1.1, passes on 1.2 with coverage and mutants
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+   * - 29 metal-only ECO of release 1.2 (seven layouts)
+     - 2026-12-25
+     - bae6f82
+     - GDS; 0 routing violations
+     - +0.316 (slow, read as sign-off reads)
+     - 0.00
+     - +0.044 (fast)
+     - 0
+     - 0 (detailed router)
+     - 664,333 cell area, no cell added
+   * - 30 sign-off of release 1.2 with its own checks
+     - 2026-12-25
+     - bae6f82
+     - SIGNOFF PASS (31 checks), own checks passed
+     - +0.316 (slow, sign-off)
+     - 0.00
+     - +0.044 (fast)
+     - 0
+     - 0
+     - 664,333 cell area

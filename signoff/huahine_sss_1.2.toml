@@ -64,10 +64,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The ECO routes 61 nets, of which sign-off counts 60 as rerouted in run 29 (which one it leaves out was not
+# The ECO routes 60 nets, of which sign-off counted 59 as rerouted in run 30 (which one it leaves out was not
 # traced). The patch changes 56: 24 new ones, the 9 nets of the start command's buffer tree whose ring loads move,
 # the start register's output and input, the pairs in force and as written (4), the step-active flag, the ready
-# flop's input and 15 tie nets of the ring and sequencer spares whose inputs leave or join them. The other 5 had
+# flop's input and 15 tie nets of the ring and sequencer spares whose inputs leave or join them. The other 4 had
 # wires over spare outputs that the patch connects, and the router named them in its violations
 # (flow/scripts/metal_eco_route.tcl).
 [[goal]]

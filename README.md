@@ -15,7 +15,7 @@ strobe. The macro holds five 512x64 SRAMs and about 31,000 synthesized cells.
 ## Release 1.2
 
 Release 1.2 is release 1.1's layout with a metal-only ECO (run 29, signed
-off in run 30, commit {{COMMIT}}). It fixes the line-pair fault that release 1.1 listed: with no pair
+off in run 30, commit bae6f82). It fixes the line-pair fault that release 1.1 listed: with no pair
 enabled for about 512 steps the ring's 10-bit counts wrapped, and an
 accepted `LINE_ENABLE` change during a run was not specified. The interface
 note now specifies it (Changing the enabled pairs): every change of the pairs
@@ -39,6 +39,16 @@ goals hold cells added, removed and moved at 0. Only metal and via layers
 differ from release 1.1's GDS (Metal1 to Metal5 and Via1 to Via4, integration
 notes), and the LEF abstract is byte for byte release 1.1's.
 
+`signoff run signoff/huahine_sss_1.2.toml` gave `SIGNOFF PASS` (31 checks)
+on this layout, and every project script passed on the 1.2 layout and
+sources (scan flush, four-state reset check, clock report, floorplan and scan
+targets, views check, stricter antenna check, worst-path report), in the
+working tree, and `signoff run --release` passed on it too (32 checks,
+run 30). `make signoff` from a clean checkout has not yet
+built and signed off both releases. Worst setup at slow is +0.316 ns (release
+1.1: +0.361 ns) and worst hold at fast +0.044 ns (+0.056 ns).
+
+## Release 1.1
 
 Release 1.1 is the layout of run 26, built from commit fbc8c0f (its views and sign-off
 figures committed at f757886): the flow's
@@ -82,32 +92,33 @@ release`. Its figures stand beside 1.1's below.
 ## Targets and results
 
 Release 1.0 from runs 18 and 19 (commit 2f3f8f1), release 1.1 from runs 26
-and 27 (commit fbc8c0f), unless the row says otherwise.
+and 27 (commit fbc8c0f), release 1.2 from runs 29 and 30 (commit bae6f82),
+unless the row says otherwise.
 
-| Target | Limit | Release 1.0 | Release 1.1 |
-|---|---|---|---|
-| Compute clock, setup, `func` | 8.51 ns at slow, typical, fast | +0.389 / +1.743 / +2.534 ns | +0.361 / +1.723 / +2.521 ns |
-| Hold, `func` (slow / typical / fast) | 0.05 ns uncertainty | +0.273 / +0.138 / +0.073 ns | +0.264 / +0.147 / +0.056 ns |
-| Scan shift, `shift` at 40 ns |  | setup +24.79 ns (slow), hold +0.073 ns (fast) | setup +24.12 ns (slow), hold +0.056 ns (fast) |
-| APB crossing (`make worst-paths`) | 8.51 ns bound | +0.613 ns | +0.635 ns |
-| Port budgets (`make worst-paths`) | wave 4.3, gate 3.4, probe 3.8, APB 9 ns | worst +0.389 ns (`wave_in_valid`) | worst +0.361 ns (`wave_in_valid`) |
-| Step loop (step cycles minus 256 / lanes), bench `workload` | at most 11 | 7 (`step_cycles` 39) | 7 (`step_cycles` 39) |
-| Lanes, bench `workload` | at least 4 | 8 | 8 |
-| Insertion delay, every flop and SRAM clock pin, slow (`scripts/clock_report.tcl`) | at most 2.7 ns | 2.263 ns (fast 0.971 ns) | 2.378 ns (fast 1.100 ns) |
-| Clock skew, same pins, slow | at most 0.6 ns | 0.468 ns (fast 0.192 ns) | 0.493 ns (fast 0.283 ns) |
-| Clock pin slew, typical | at most 150 ps | not recorded | 90.2 ps |
-| Static IR drop, fed at the chip grid's crossings | 3 % per rail | 0.063 % (0.76 mV) | 0.066 % (0.80 mV) |
-| Outline, pins, pin order | die area 2,479,305 um2; 1.1 equal to 1.0 | 1929.12 x 1285.20 um | equal to 1.0 (`[frozen]`) |
-| Starting utilization (`scripts/check_targets.tcl`) | 53 % | 53.00 % | 53.12 % (new RTL, same outline) |
-| Aspect ratio | 1.5 | 1.501 (height in whole rows) | 1.501 |
-| Cells | about 30,000 | 31,069 synthesized, 39,597 placed | 31,307 synthesized, 40,511 placed, 27,887 decap besides |
-| Decap, spares |  | none | 886.0 pF; 290 spare cells |
-| DRC (main and extra rules), LVS | clean | clean | clean |
-| Antennas, stricter deck at the SRAM nets (`make antenna`) | ratio at most 220 | worst 207.2, none over 220 | worst 205.5, none over 220 |
-| Power on the workload |  | 15.03 mW | 16.04 mW (clock network 7.96 mW) |
-| Coverage | 90 % lines and branches | 100 % / 100 % | 100 % / 100 % (538 lines, 208 branches) |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 27 of 30, 19 of 20 |
-| SRAM production pattern (`make arraytest`, CI) | every reachable bit at 0 and 1 | 100 % of each coefficient SRAM, 56.25 % of the ring SRAM | same (run 15, CI) |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 |
+|---|---|---|---| --- |
+| Compute clock, setup, `func` | 8.51 ns at slow, typical, fast | +0.389 / +1.743 / +2.534 ns | +0.361 / +1.723 / +2.521 ns | +0.316 / +1.702 / +2.512 ns |
+| Hold, `func` (slow / typical / fast) | 0.05 ns uncertainty | +0.273 / +0.138 / +0.073 ns | +0.264 / +0.147 / +0.056 ns | +0.191 / +0.088 / +0.044 ns |
+| Scan shift, `shift` at 40 ns |  | setup +24.79 ns (slow), hold +0.073 ns (fast) | setup +24.12 ns (slow), hold +0.056 ns (fast) | setup +24.11 ns (slow), hold +0.044 ns (fast) |
+| APB crossing (`make worst-paths`) | 8.51 ns bound | +0.613 ns | +0.635 ns | +0.594 ns |
+| Port budgets (`make worst-paths`) | wave 4.3, gate 3.4, probe 3.8, APB 9 ns | worst +0.389 ns (`wave_in_valid`) | worst +0.361 ns (`wave_in_valid`) | worst +0.316 ns (`wave_in_valid`) |
+| Step loop (step cycles minus 256 / lanes), bench `workload` | at most 11 | 7 (`step_cycles` 39) | 7 (`step_cycles` 39) | 7 (`step_cycles` 39) |
+| Lanes, bench `workload` | at least 4 | 8 | 8 | 8 |
+| Insertion delay, every flop and SRAM clock pin, slow (`scripts/clock_report.tcl`) | at most 2.7 ns | 2.263 ns (fast 0.971 ns) | 2.378 ns (fast 1.100 ns) | 2.379 ns (fast 1.100 ns) |
+| Clock skew, same pins, slow | at most 0.6 ns | 0.468 ns (fast 0.192 ns) | 0.493 ns (fast 0.283 ns) | 0.494 ns (fast 0.283 ns) |
+| Clock pin slew, typical | at most 150 ps | not recorded | 90.2 ps | 90.8 ps |
+| Static IR drop, fed at the chip grid's crossings | 3 % per rail | 0.063 % (0.76 mV) | 0.066 % (0.80 mV) | 0.066 % (0.80 mV) |
+| Outline, pins, pin order | die area 2,479,305 um2; 1.1 equal to 1.0 | 1929.12 x 1285.20 um | equal to 1.0 (`[frozen]`) | equal to 1.1, base layers too (`[frozen]`), LEF byte for byte 1.1's |
+| Starting utilization (`scripts/check_targets.tcl`) | 53 % | 53.00 % | 53.12 % (new RTL, same outline) | 53.14 % (patched RTL, 1.1 placement) |
+| Aspect ratio | 1.5 | 1.501 (height in whole rows) | 1.501 | 1.501 |
+| Cells | about 30,000 | 31,069 synthesized, 39,597 placed | 31,307 synthesized, 40,511 placed, 27,887 decap besides | 31,309 synthesized, 40,511 placed, none added, removed or moved |
+| Decap, spares |  | none | 886.0 pF; 290 spare cells | same; 24 spares in use |
+| DRC (main and extra rules), LVS | clean | clean | clean | clean |
+| Antennas, stricter deck at the SRAM nets (`make antenna`) | ratio at most 220 | worst 207.2, none over 220 | worst 205.5, none over 220 | worst 205.5, none over 220 |
+| Power on the workload |  | 15.03 mW | 16.04 mW (clock network 7.96 mW) | 16.04 mW (clock network 7.96 mW) |
+| Coverage | 90 % lines and branches | 100 % / 100 % | 100 % / 100 % (538 lines, 208 branches) | 100 % / 100 % (542 lines, 209 branches) |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
+| SRAM production pattern (`make arraytest`, CI) | every reachable bit at 0 and 1 | 100 % of each coefficient SRAM, 56.25 % of the ring SRAM | same (run 15, CI) | not run on the patched RTL |
 
 The macro is one flat level, so there is no hierarchy whose flat timing the
 project would have to check on top of sign-off's. Run records are in `runs/`,
@@ -123,7 +134,7 @@ with the table in `runs/runs.rst`, and the sign-off figures in
   supported (design review C-1, C-3). The bench places no beat in cycle
   `S + 1` of a change, checks no raise in cycles `S + 1` and `S + 2`, and
   runs the halt, write and run procedure only with `STEP_PERIOD` = 0 (run 28).
-- Release 1.2's ECO had five held nets routed again, because their wires
+- Release 1.2's ECO had four held nets routed again, because their wires
   covered spare outputs that it connects, and its routing stage relies on
   reading the held nets' minimum-area patches from the DEF (run 29).
 - Release 1.1's scripted ECO judged clock pins in a session with three
@@ -169,16 +180,21 @@ production pattern (`make arraytest`), runs the two mutant equivalence proofs
 (`make proofs`), takes the flow through global placement with its own checks
 of the constraints and supplies, runs `signoff run --early` on the placed
 database, checks the floorplan and scan targets on the detailed placement,
-and runs the four-state reset simulation. It takes about eight minutes at 8
-threads.
+and runs the four-state reset simulation. It also runs lock, design and bench
+of the release 1.2 configuration on the patched copy of the sources (`make
+eco12-function`). It takes about fifteen minutes at 4 threads.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS and runs the
 ECO on it (about 45 and 35 minutes at 8 threads), writes the hand-off views, runs the full `signoff`
 (about 20 minutes), then the scan chain flush, the four-state reset check,
 the clock report at both corners, the floorplan and scan targets, the views
 check, the stricter antenna check and the worst-path report, and fails if any
-of them fails. `make release` runs `signoff --release` on the same layout
-after it.
+of them fails. It then does the same for release 1.2 (`make signoff-1.2`):
+the patched copy of the sources and its synthesis, the metal-only ECO, the
+views, sign-off with `signoff/huahine_sss_1.2.toml`, the same own checks on
+the 1.2 layout and sources, the timing table before and after the ECO and the
+GDS layers that changed. `make release` runs `signoff --release` on both
+configurations after it.
 
 Other targets: `make cases`, `make synth`, `make floorplan`, `make place`,
 `make route`, `make gds`, `make views`, `make views-check`, `make pins`
@@ -186,7 +202,10 @@ Other targets: `make cases`, `make synth`, `make floorplan`, `make place`,
 antenna`, `make worst-paths`, `make clock-report`, `make eco` (the
 scripted ECO on the routed layout, whose result is the released layout), `make rc-fit` (fits the wire estimate to a
 sign-off run), `make power-sources`, `make spares` (writes `doc/spares.rst`),
-`make start-def` (writes the frozen check's start file). Each own check has a target that shows
+`make start-def` (writes the frozen check's start file), `make eco12-source`
+(the patched copy), `make eco12` (the metal-only ECO of release 1.2), `make
+eco12-timing`, `make eco12-layers`, `make eco12-views`, `make
+eco12-abstracts` (refreshes `views/1.2/`). Each own check has a target that shows
 it failing on a bad input: `xcheck-fault`, `scan-flush-fault`,
 `scan-flush-spare-fault`, `targets-fault`, `targets-spare-fault`,
 `clock-report-fault`, `views-check-fault`, `antenna-fault`,
@@ -215,7 +234,8 @@ project's sign-off.
 | `constraints/` | SDC for modes `func` and `shift`, the flow's repair SDC, the views' SDC |
 | `flow/` | ORFS settings, the project's Tcl hooks, the fitted wire estimate |
 | `scripts/` | Own checks and reports: targets, clock report, views, antennas, worst paths, wire fit, IR feed points |
-| `views/` | Committed LEF and Liberty abstracts (generated by `make views`) |
+| `views/` | Committed LEF and Liberty abstracts (generated by `make views`), release 1.2's in `views/1.2/` |
+| `eco/` | Release 1.2's RTL and bench change, a patch that make applies to a copy |
 | `signoff/` | Sign-off configuration and locked limits |
 | `doc/` | Plan, interface, integration notes, pin table, design review |
 | `runs/` | Run table and records |
