@@ -59,15 +59,18 @@ Release 1.2 passes
 patched copy: every run passes, 22 s for the group (``enable`` 3.7 s of wall
 time). Coverage on the patched RTL and bench: 542 of 542 lines and 209 of 209
 branches. Mutants: 27 of 30 (survivors 3, 9 and 15) and 19 of 20 in control
-logic (survivor 92), none in the changed logic. Mutant 17 (``run`` stuck at 0
-in the idle hold) survived a first form of the case and is caught since
-sub-run H was added.
+logic (survivor 92), none in the changed logic (runs 28 and 30). During the
+work a mutant of an earlier form of the ready hold (``run`` stuck at 0)
+survived the first form of the case and was caught once sub-run H was added.
 
 A first form of the change held ``wave_in_ready`` low whenever the written
 pairs differed from those in force. The bench hung on it (no transfer for
 100,000 cycles): written during a run before the partner's last old set for
 step ``e`` had arrived, step ``e - 1`` waited for that set while ready stayed
-low. The hold now applies only while the solver is idle (review row C-8).
+low. The hold now applies only between steps (review row C-8). The layout
+then asked for the restart to be registered (review row C-9, run 29), which
+moves the clear to cycle ``S + 2``. The bench follows the note as it stands
+and passes on the final RTL (run 30).
 
 Not covered: a beat taken in cycle ``S + 1`` when the last pair is disabled,
 a raise checked in cycle ``S + 1``, ready in cycle ``S + 2``, the halt, write
