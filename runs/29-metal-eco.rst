@@ -158,5 +158,9 @@ on Metal4 and Metal5 in red, the spares used in green, the cells whose inputs
 moved in orange, SRAMs in grey. The sequencer groups are at the left, the
 ring groups at the top and right.
 
+After the run the two pair comparisons in ``flow/scripts/metal_eco.tcl`` were
+folded into one procedure (commit after 3fae784). Its edited DEF and list of
+changed nets are byte for byte those of the run.
+
 Not done: a clean checkout's ``make signoff`` of both releases (run 30 ran
 in the working tree).

@@ -1,7 +1,9 @@
 Run 30: sign-off of release 1.2 and its own checks
 ==================================================
 
-Sign-off of run 29's layout with the 1.2 configuration, in the working tree
+.. image:: 29-eco-region.png
+
+Sign-off of run 29's layout (its changed region above) with the 1.2 configuration, in the working tree
 at commit bae6f82 with the views of this layout, 8 threads::
 
    signoff run signoff/huahine_sss_1.2.toml --out build/signoff/full-1.2 -j 6 --record

@@ -186,28 +186,35 @@ foreach bit {0 1} {
 }
 
 # PAIRS CHANGED OR NONE IN FORCE
-# Bit 0 compares by XOR2, bit 1 by a mux between the bit and its inverse.
-set difference_0 [new_net eco_enable_changed_0]
-set gate [spare sequencer_02_xor]
-attach $gate A [lindex $enable_nets 0]
-attach $gate B [lindex $seen_nets 0]
-attach $gate X $difference_0
-set seen_inverse_1 [new_net eco_enable_inverse_1]
-set gate [spare sequencer_02_inverter]
-attach $gate A [lindex $enable_nets 1]
-attach $gate Y $seen_inverse_1
-set difference_1 [new_net eco_enable_changed_1]
-set gate [spare sequencer_02_mux]
-attach $gate S [lindex $seen_nets 1]
-attach $gate A0 [lindex $enable_nets 1]
-attach $gate A1 $seen_inverse_1
-attach $gate X $difference_1
-set difference_nets [list $difference_0 $difference_1]
-set unchanged [new_net eco_enable_unchanged]
-set gate [spare sequencer_02_nor]
-attach $gate A [lindex $difference_nets 0]
-attach $gate B [lindex $difference_nets 1]
-attach $gate Y $unchanged
+# Two pairs of bits compare by XOR2 for bit 0 and by a mux between bit 1 and its inverse, then NOR2 gives
+# "equal". The pins are named for each use, since the sequencer and ring groups take them in different order.
+proc compare_pairs {group xor_a xor_b mux_input mux_select names} {
+  lassign $names name_0 name_inverse name_1 name_equal
+  set difference_0 [new_net $name_0]
+  set gate [spare ${group}_xor]
+  attach $gate A [lindex $xor_a 0]
+  attach $gate B [lindex $xor_b 0]
+  attach $gate X $difference_0
+  set inverse [new_net $name_inverse]
+  set gate [spare ${group}_inverter]
+  attach $gate A [lindex $mux_input 1]
+  attach $gate Y $inverse
+  set difference_1 [new_net $name_1]
+  set gate [spare ${group}_mux]
+  attach $gate S [lindex $mux_select 1]
+  attach $gate A0 [lindex $mux_input 1]
+  attach $gate A1 $inverse
+  attach $gate X $difference_1
+  set equal [new_net $name_equal]
+  set gate [spare ${group}_nor]
+  attach $gate A $difference_0
+  attach $gate B $difference_1
+  attach $gate Y $equal
+  return $equal
+}
+
+set unchanged [compare_pairs sequencer_02 $enable_nets $seen_nets $enable_nets $seen_nets \
+  {eco_enable_changed_0 eco_enable_inverse_1 eco_enable_changed_1 eco_enable_unchanged}]
 
 # held = no pair in force, or a change: ~((enable_0 | enable_1) & unchanged)
 set held [new_net eco_ring_held]
@@ -340,35 +347,14 @@ drive_loads $inverted_moves {
 # Between steps, wave_in_ready's next value is held low while the written pairs differ from those in force a
 # cycle before: ready = ready_next & (equal | step_active), in group 00 beside the ready flop. The pairs come
 # from the flops of the pairs seen, since a branch of the shadow flops' own nets to this group slowed the
-# shadow, which starts the ready path (run 29). One bit compares by XOR2, the other by a mux between the bit and
-# its inverse.
+# shadow, which starts the ready path (run 29).
 set written_nets [lmap bit {0 1} {
   [[$block findInst "u_regs.line_enable_config\\\[$bit\\\]\$_DFF_PN0_"] findITerm Q] getNet
 }]
 set active_net [[[$block findInst {u_sequencer.step_active_q$_DFF_PN0_}] findITerm Q] getNet]
 
-set written_changed_0 [new_net eco_written_changed_0]
-set gate [spare 00_xor]
-attach $gate A [lindex $written_nets 0]
-attach $gate B [lindex $seen_nets 0]
-attach $gate X $written_changed_0
-
-set enable_inverse_1 [new_net eco_ready_enable_inverse_1]
-set gate [spare 00_inverter]
-attach $gate A [lindex $seen_nets 1]
-attach $gate Y $enable_inverse_1
-set written_changed_1 [new_net eco_written_changed_1]
-set gate [spare 00_mux]
-attach $gate S [lindex $written_nets 1]
-attach $gate A0 [lindex $seen_nets 1]
-attach $gate A1 $enable_inverse_1
-attach $gate X $written_changed_1
-
-set written_equal [new_net eco_written_equal]
-set gate [spare 00_nor]
-attach $gate A $written_changed_0
-attach $gate B $written_changed_1
-attach $gate Y $written_equal
+set written_equal [compare_pairs 00 $written_nets $seen_nets $seen_nets $written_nets \
+  {eco_written_changed_0 eco_ready_enable_inverse_1 eco_written_changed_1 eco_written_equal}]
 
 # The hold joins the gate that drives the ready flop through its shallowest input, since its deepest one carries
 # the ready path: ready_next = ~(A | B | C | D) becomes ~(A | B | (C | hold) | D), with hold = ~(equal | active).
