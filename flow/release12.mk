@@ -13,11 +13,15 @@ eco12_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
   FLOW_VARIANT=$(ECO12_VARIANT) NUM_CORES=$(FLOW_CORES)
 eco12_results = build/flow/results/ihp-sg13g2/huahine_sss/$(ECO12_VARIANT)
 
-.PHONY: eco12-source eco12-synth eco12-function
+.PHONY: eco12-source eco12-synth eco12-function eco12-arraytest
 
 # Lock, design and bench of the 1.2 configuration, the part that CI runs.
 eco12-function: eco12-source
 	signoff run $(ECO12_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/function-1.2
+
+# SRAM PRODUCTION PATTERN ON THE PATCHED SOURCES
+eco12-arraytest: eco12-source
+	ARRAYTEST_SOURCE=$(ECO12_SOURCE) $(PYTHON) tests/arraytest/measure.py --out build/arraytest-1.2 --faults 16
 
 # PATCHED SOURCES
 eco12-source:

@@ -10,7 +10,10 @@ import subprocess
 import sys
 import time
 
-ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+REPO = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+# Sources, model and cases may come from a patched copy of the repository
+ROOT = os.path.abspath(os.environ.get("ARRAYTEST_SOURCE", REPO))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 import gen_array
 import hss_model as hm
@@ -34,9 +37,9 @@ def sources():
     sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
     files = [os.path.join(sram, "RM_IHPSG13_1P_512x64_c2_bm_bist.v"),
              os.path.join(sram, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
-             os.path.join(ROOT, "tests", "scan", "sg13g2_slgcp_1.sv")]
-    files += [os.path.join(ROOT, name) for name in design["files"] + design["bench"]["files"]]
-    return files + [os.path.join(ROOT, "tests", "arraytest", "arraytest_top.sv")]
+             os.path.join(REPO, "tests", "scan", "sg13g2_slgcp_1.sv")]
+    files += [os.path.join(REPO, name) for name in design["files"] + design["bench"]["files"]]
+    return files + [os.path.join(REPO, "tests", "arraytest", "arraytest_top.sv")]
 
 
 def build(out, threads):

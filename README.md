@@ -118,7 +118,7 @@ unless the row says otherwise.
 | Power on the workload |  | 15.03 mW | 16.04 mW (clock network 7.96 mW) | 16.04 mW (clock network 7.96 mW) |
 | Coverage | 90 % lines and branches | 100 % / 100 % | 100 % / 100 % (538 lines, 208 branches) | 100 % / 100 % (542 lines, 209 branches) |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
-| SRAM production pattern (`make arraytest`, CI) | every reachable bit at 0 and 1 | 100 % of each coefficient SRAM, 56.25 % of the ring SRAM | same (run 15, CI) | not run on the patched RTL |
+| SRAM production pattern (`make arraytest`, CI) | every reachable bit at 0 and 1 | 100 % of each coefficient SRAM, 56.25 % of the ring SRAM | same (run 15, CI) | same (`make eco12-arraytest`, run 31, CI) |
 
 The macro is one flat level, so there is no hierarchy whose flat timing the
 project would have to check on top of sign-off's. Run records are in `runs/`,
@@ -182,7 +182,8 @@ of the constraints and supplies, runs `signoff run --early` on the placed
 database, checks the floorplan and scan targets on the detailed placement,
 and runs the four-state reset simulation. It also runs lock, design and bench
 of the release 1.2 configuration on the patched copy of the sources (`make
-eco12-function`). It takes about fifteen minutes at 4 threads.
+eco12-function`), and measures the SRAM production pattern on that copy too
+(`make eco12-arraytest`). It takes about fifteen minutes at 4 threads.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS and runs the
 ECO on it (about 45 and 35 minutes at 8 threads), writes the hand-off views, runs the full `signoff`
