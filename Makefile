@@ -7,7 +7,7 @@ export NUM_CORES ?= 8
 # CONTINUOUS INTEGRATION
 test: ci
 
-ci: check-cases function eco12-function eco12-arraytest arraytest proofs ci-flow early targets xcheck
+ci: check-cases function eco12-function eco12-arraytest eco12-edges arraytest proofs ci-flow early targets xcheck
 
 # MODEL AND CASES
 cases:

@@ -265,8 +265,9 @@ for them.
        was discarded.
      - Minor
      - ``wave_in_ready`` is low in ``S + 1`` with a change in force, since it
-       is held low between steps while the change waits.
-     - Interface note, bench run ``enable``
+       is registered in cycle ``S``, where no step is active and the change
+       waits.
+     - Interface note, bench run ``enable``, directed check of run 31
    * - C-6
      - The note said the counts were cleared in ``S + 1``, but ``wave_in_ready``
        in ``S + 2`` and a raise checked in ``S + 1`` still use the old counts.

@@ -529,9 +529,10 @@ Known weaknesses
 - A pair that stays enabled across a change of the pairs restarts with the
   others and reads zero for its delay, and a partner that keeps running with
   the old pairs is not supported (design review C-1 and C-3).
-- The bench does not place a beat in cycle ``S + 1`` of a change, checks no
-  raise in cycles ``S + 1`` and ``S + 2``, and runs the halt, write and run
-  procedure only with ``STEP_PERIOD`` = 0 (run 28).
+- The cycles around a change are checked by a directed testbench (run 31),
+  which leaves out a raise made by a ``LINE_ENABLE`` write in ``S + 1`` or
+  ``S + 2``, a change loaded by a start command and ``LINE_ERROR`` for a
+  change in the middle of a set.
 - Release 1.2's worst hold at fast is +44 ps, 12 ps less than release 1.1's.
 - Clock-to-output arcs can be up to 1.64 ps early at slow, and the clock
   tree paths in the models are not derated.

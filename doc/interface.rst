@@ -340,7 +340,8 @@ a start command:
 * The inbound set count, the read step count ``r`` and the long-run flag are
   cleared in cycle ``S + 2``, and beats that are still waiting to be written
   to the ring are dropped. A raise whose check falls in cycle ``S + 1`` or
-  ``S + 2`` is still judged on the counts before the clear.
+  ``S + 2`` is still judged on the counts before the clear, with the pairs of
+  the new copy deciding whether a beat completes a set.
 * Set ``m`` after the change belongs to step ``e + m``. The incident wave of
   line end ``k`` for step ``n > e`` is wave ``k mod 2`` of set
   ``n - e - DELAY_k`` if ``n - e >= DELAY_k``, and zero before that. The
@@ -351,13 +352,15 @@ a start command:
 * Between steps (from a step's last write-back to the next step start, and
   while the solver is halted), ``wave_in_ready`` is low while the written
   ``LINE_ENABLE`` differs from the copy that was in force in the cycle
-  before, so it is low in cycle ``S + 1``, and after a start command that
-  loads a changed copy it stays low for one more cycle. During a step it follows the ready rule, since the step may still
-  wait for a set of the old pairs. Beats taken up to cycle ``S`` belong to the
-  old pairs and are not used after the change. The first beat taken after
-  cycle ``S + 1`` is the first beat of set 0, for the lowest enabled pair. In
-  cycle ``S + 3`` ``wave_in_ready`` still follows the counts before the clear,
-  and from ``S + 4`` the ready rule with the cleared counts.
+  before, and after a start command that loads a changed copy it stays low
+  for one more cycle. No step is active in cycle ``S``, so ``wave_in_ready``
+  is low in cycle ``S + 1`` at every change, during a run too. During a step
+  it follows the ready rule, since the step may still wait for a set of the
+  old pairs. Beats taken up to cycle ``S`` belong to the old pairs and are not
+  used after the change. The first beat taken after cycle ``S + 1`` is the
+  first beat of set 0, for the lowest enabled pair. In cycle ``S + 3``
+  ``wave_in_ready`` still follows the counts before the clear, and from
+  ``S + 4`` the ready rule with the cleared counts.
 
 This applies to every change of the pairs in force: a pair enabled when none
 was, a second pair enabled beside a running one, one of two pairs disabled,

@@ -13,7 +13,7 @@ eco12_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
   FLOW_VARIANT=$(ECO12_VARIANT) NUM_CORES=$(FLOW_CORES)
 eco12_results = build/flow/results/ihp-sg13g2/huahine_sss/$(ECO12_VARIANT)
 
-.PHONY: eco12-source eco12-synth eco12-function eco12-arraytest
+.PHONY: eco12-source eco12-synth eco12-function eco12-arraytest eco12-edges eco12-edges-fault
 
 # Lock, design and bench of the 1.2 configuration, the part that CI runs.
 eco12-function: eco12-source
@@ -22,6 +22,15 @@ eco12-function: eco12-source
 # SRAM PRODUCTION PATTERN ON THE PATCHED SOURCES
 eco12-arraytest: eco12-source
 	ARRAYTEST_SOURCE=$(ECO12_SOURCE) $(PYTHON) tests/arraytest/measure.py --out build/arraytest-1.2 --faults 16
+
+# PAIR CHANGE AT THE CYCLE
+# Directed checks of the ready, raise and restart cycles around a pair change, and the same checks failing with
+# the ready hold taken out.
+eco12-edges: eco12-source
+	tests/enable_edges/run.sh build/enable_edges
+
+eco12-edges-fault: eco12-source
+	tests/enable_edges/fault.sh build/enable_edges-fault
 
 # PATCHED SOURCES
 eco12-source:

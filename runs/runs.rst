@@ -314,3 +314,13 @@ Runs
      - 0
      - 0
      - 664,333 cell area
+   * - 31 directed check of the cycles around a pair change; SRAM pattern on the 1.2 sources
+     - 2026-12-25
+     - working tree (0c40a18 and the new check)
+     - Bench; 8 cases pass on 1.2, fail with the ready hold removed and on 1.1
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable

@@ -131,9 +131,11 @@ with the table in `runs/runs.rst`, and the sign-off figures in
   steps with no pair enabled); release 1.2 fixes it. In release 1.2 a pair
   that stays enabled across a change restarts with the others and reads zero
   for its delay, and a partner that keeps running with the old pairs is not
-  supported (design review C-1, C-3). The bench places no beat in cycle
-  `S + 1` of a change, checks no raise in cycles `S + 1` and `S + 2`, and
-  runs the halt, write and run procedure only with `STEP_PERIOD` = 0 (run 28).
+  supported (design review C-1, C-3). The directed check of the cycles
+  around a change (`make eco12-edges`, run 31) leaves out a raise made by a
+  `LINE_ENABLE` write in `S + 1` or `S + 2`, a change loaded by a start
+  command and `LINE_ERROR` for a change in the middle of a set, and runs one
+  seed under Verilator only.
 - Release 1.2's ECO had four held nets routed again, because their wires
   covered spare outputs that it connects, and its routing stage relies on
   reading the held nets' minimum-area patches from the DEF (run 29).
@@ -182,8 +184,9 @@ of the constraints and supplies, runs `signoff run --early` on the placed
 database, checks the floorplan and scan targets on the detailed placement,
 and runs the four-state reset simulation. It also runs lock, design and bench
 of the release 1.2 configuration on the patched copy of the sources (`make
-eco12-function`), and measures the SRAM production pattern on that copy too
-(`make eco12-arraytest`). It takes about fifteen minutes at 4 threads.
+eco12-function`), measures the SRAM production pattern on that copy too
+(`make eco12-arraytest`), and runs the directed check of the cycles around a
+change of the line pairs on it (`make eco12-edges`). It takes about fifteen minutes at 4 threads.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS and runs the
 ECO on it (about 45 and 35 minutes at 8 threads), writes the hand-off views, runs the full `signoff`
@@ -227,6 +230,7 @@ project's sign-off.
 | `model/` | Python reference model and case generators |
 | `tests/cases/` | Generated test cases |
 | `tests/arraytest/` | Measurement of the SRAM production pattern |
+| `tests/enable_edges/` | Directed check of the ready, raise and restart cycles around a change of the line pairs (release 1.2) |
 | `tests/proofs/` | Equivalence proofs of two surviving mutants |
 | `tests/xcheck/` | Four-state reset simulation (Icarus) |
 | `tests/scan/` | Scan chain flush simulation |
