@@ -12,8 +12,9 @@ later findings came from bench cases run on the RTL (V-1) and from reading
 release 1.0's run records as a production hand-off (P-1 to P-5) and from
 building release 1.1 (P-6, P-7). The change of release 1.2 was reviewed the
 same way: a reviewer with only the requirements, the interface note and the
-change worked cases through it, and found C-1 to C-7. The bench found C-8
-and the first layout of the change C-9. No requirement was eased for any of
+change worked cases through it, and found C-1 to C-7. The bench found C-8,
+the first layout of the change C-9, and a directed check of the cycles around
+a change C-10. No requirement was eased for any of
 them.
 
 .. list-table::
@@ -301,3 +302,14 @@ for them.
        the start register's input, so the counts clear one cycle later
        (``S + 2``).
      - Run 29 timing table, sign-off ``slack``
+   * - C-10
+     - The note said that in ``S + 1`` and ``S + 2`` the new copy's pairs
+       decide whether a beat completes a set. With a change that disables
+       both pairs, a raise at the exact bound checked there was refused,
+       where that reading accepts it (33 trials, ``pslverr`` 1, run 31).
+       The ring counts every beat as completing a set unless both pairs are
+       enabled.
+     - Minor
+     - The note states the design's rule. The refusal is defined, and the
+       same raise is accepted from ``S + 3``.
+     - Directed check ``enable_raise_boundary_none`` (run 31)

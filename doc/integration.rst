@@ -530,9 +530,8 @@ Known weaknesses
   others and reads zero for its delay, and a partner that keeps running with
   the old pairs is not supported (design review C-1 and C-3).
 - The cycles around a change are checked by a directed testbench (run 31),
-  which leaves out a raise made by a ``LINE_ENABLE`` write in ``S + 1`` or
-  ``S + 2``, a change loaded by a start command and ``LINE_ERROR`` for a
-  change in the middle of a set.
+  which leaves out delays changing inside a checked window and a start
+  command written while busy.
 - Release 1.2's worst hold at fast is +44 ps, 12 ps less than release 1.1's.
 - Clock-to-output arcs can be up to 1.64 ps early at slow, and the clock
   tree paths in the models are not derated.

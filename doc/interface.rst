@@ -340,8 +340,10 @@ a start command:
 * The inbound set count, the read step count ``r`` and the long-run flag are
   cleared in cycle ``S + 2``, and beats that are still waiting to be written
   to the ring are dropped. A raise whose check falls in cycle ``S + 1`` or
-  ``S + 2`` is still judged on the counts before the clear, with the pairs of
-  the new copy deciding whether a beat completes a set.
+  ``S + 2`` is still judged on the counts before the clear. There every beat
+  counts as completing a set unless the new copy enables both pairs, so with
+  a copy that enables one pair or none a raise at the exact bound is refused
+  in these two cycles.
 * Set ``m`` after the change belongs to step ``e + m``. The incident wave of
   line end ``k`` for step ``n > e`` is wave ``k mod 2`` of set
   ``n - e - DELAY_k`` if ``n - e >= DELAY_k``, and zero before that. The

@@ -67,7 +67,8 @@ Findings
   whether the arriving beat completes a set. The same raise was refused in
   ``S`` under the old single pair and accepted in ``S + 1``. The counts are
   cleared in ``S + 2``, after which every delay passes, so the acceptance is
-  safe. The note now names the pairs that decide.
+  safe. The note now gives the rule, in the form that the second set of
+  cases below settled.
 * Halt, write and run with ``STEP_PERIOD`` of 60, 25 and 600 behaved as the
   note states.
 
@@ -78,13 +79,85 @@ example ``MISS run_back_to_back: 1 beats were taken in cycle S + 1`` and
 release 1.1's RTL it also fails (``step 10 row 0: probe 1016, expected 1068``,
 ``raise checked in S + 4: pslverr 1, expected 0``).
 
-Not covered: a raise made by a ``LINE_ENABLE`` write checked in ``S + 1`` or
-``S + 2``, a change loaded by a start command, ``LINE_ERROR`` for a change
-from both pairs in the middle of a set, and delays changing inside a checked
-window. The cases use one seed and one clock phase, run only under Verilator
-(two-state), and read four internal signal names, so a rename stops the
-build. Between cases the testbench withdraws a beat still on offer, which the
-port's rules do not allow, and its ready expectations in ``S + 2`` to
+Second set of cases
+-------------------
+
+Nine cases were added for what the first set left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - Result
+   * - ``enable_raise_margin``
+     - 105 raises made by a ``LINE_ENABLE`` write (ends 2 and 3 at delay 40)
+       swept around a change that disables pair 0, ring at its bound
+     - Pass. Refused through ``S + 2``, accepted from ``S + 3``
+   * - ``enable_raise_boundary``
+     - 105 raises by ``LINE_ENABLE`` = 3 at the exact bound around a change
+       from both pairs to pair 0
+     - Pass. Accepted through ``S``, refused in ``S + 1`` and ``S + 2``,
+       accepted from ``S + 3``
+   * - ``enable_raise_boundary_none``
+     - Same around a change from both pairs to none
+     - Failed first (below), then passed on the corrected note
+   * - ``start_both_to_one``, ``start_run_one_to_both``
+     - 11 to 01 and 01 to 11 loaded by a start command while idle, half a
+       set taken before
+     - Pass. Ready low from the write to ``C + 2``, first beat in ``C + 3``
+       for the lowest new pair, every earlier beat dropped
+   * - ``line_error_*`` (four)
+     - 11 to 01, 11 to 10, 01 to 11 and 10 to 11 during a run with a set half
+       received, its second beat swept from ``S - 3`` to ``S + 4``
+     - Pass. ``LINE_ERROR`` as the order rule of the note gives it
+
+The case ``enable_raise_boundary_none`` failed on its first run. The note
+said that in ``S + 1`` and ``S + 2`` the pairs of the new copy decide whether
+a beat completes a set, so with no pair in the new copy no beat completes one
+and a raise at the exact bound fits::
+
+   NOTE enable_raise_boundary_none: refused/checked by cycle: S+0:0/9 S+1:20/20 S+2:13/13 S+3:0/16 ...
+   MISS enable_raise_boundary_none_-2_12_0: raise checked in S + 1: pslverr 1, expected 0
+   CASE enable_raise_boundary_none FAIL 99
+   EDGES FAIL 99
+
+The ring counts every beat as completing a set unless both pairs are enabled
+(``accept_last = accept_second | ~both_pairs``), so a copy with no pair
+refuses the raise in those two cycles as a copy with one pair does. The
+refusal is defined and the same raise is accepted from ``S + 3``, and
+release 1.2's logic is fixed by its layout, so the note now states the
+design's rule (design review C-10) and the case expects it.
+
+The check is seen to fail. ``make eco12-edges-fault`` now plants two edits
+of the patched ``hss_ring.sv``, each in a copy, and requires misses from
+named cases::
+
+   ready_hold: CASE run_back_to_back FAIL 2
+   ready_hold: CASE start_both_to_one FAIL 3
+   ready_hold: CASE line_error_one_to_both FAIL 2
+   old_pairs: CASE raise_boundary FAIL 20
+   old_pairs: CASE enable_raise_boundary FAIL 100
+   old_pairs: CASE enable_raise_boundary_none FAIL 80
+   EDGES FAULT DETECTED
+
+The first takes the ready hold out, and the second lets the pairs in force
+before the change decide whether a beat completes a set. Neither reaches the
+margin sweeps, which fail on release 1.1's RTL (``MISS
+enable_raise_margin_-1_16_0: raise checked in S + 3: pslverr 1, expected
+0``), as every new case does.
+
+Not covered: delays changing inside a checked window, a start command after
+half a set with the pairs unchanged, and a start written while busy. In the
+raise sweeps the partner sends nothing after the change, so later waves are
+mostly zero. ``LINE_ERROR`` is read only at the end of a trial, not at the
+cycle in which it is set, and its expectation comes from the testbench's own
+reading of the order rule. The cases use one seed and one clock phase, run
+only under Verilator (two-state), and read five internal signal names, so a
+rename stops the build. A trial whose ``S`` moves is counted as a miss, not
+aimed again, and few boundary trials land in ``S - 2`` or ``S - 1`` (3 of
+105). Between cases the testbench withdraws a beat still on offer, which
+the port's rules do not allow, and its ready expectations in ``S + 2`` to
 ``S + 4`` go beyond the ready rule, which lists only what ready needs.
 
 SRAM production pattern on the patched sources

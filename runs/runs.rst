@@ -317,7 +317,7 @@ Runs
    * - 31 directed check of the cycles around a pair change; SRAM pattern on the 1.2 sources
      - 2026-12-25
      - working tree (0c40a18 and the new check)
-     - Bench; 8 cases pass on 1.2, fail with the ready hold removed and on 1.1
+     - Bench; 17 cases pass on 1.2 (one after the note was corrected), fail with two planted faults and on 1.1
      - not applicable
      - not applicable
      - not applicable

@@ -27,6 +27,7 @@ module enable_edges_tb;
   localparam int CONTINUOUS = 1;
   localparam int PACED = 2;
   localparam int FINISH_SET = 3;
+  localparam int SCRIPTED = 4;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -100,6 +101,7 @@ module enable_edges_tb;
   wire       line_check_seen = dut.u_regs.line_check_q;
   wire [1:0] enable_written_seen = dut.u_regs.line_enable_config;
   wire [1:0] enable_in_force_seen = dut.u_regs.line_enable;
+  wire       start_pulse_seen = dut.u_regs.start;
 
   initial forever #(CLK_PERIOD / 2.0) clk = ~clk;
 
@@ -121,6 +123,11 @@ module enable_edges_tb;
     logic [23:0] data;
   } probe_t;
 
+  typedef struct {
+    longint from;
+    bit     line;
+  } scripted_t;
+
   longint cycle = 0;
   string  case_name = "setup";
   int     case_misses = 0;
@@ -133,6 +140,7 @@ module enable_edges_tb;
   longint line_checks [$];
   beat_t  old_beats [$];
   beat_t  new_beats [$];
+  beat_t  later_beats [$];
   beat_t  outbound [$];
   probe_t probes [$];
   int     beats_in_s1 = 0;
@@ -145,6 +153,19 @@ module enable_edges_tb;
   longint change_cycle = -1;        // S
   bit     watch_change = 0;
   bit     extra_change = 0;
+  bit     change_expected = 1;
+  int     later_pairs [$];
+  int     later_step = -1;          // second change, from the same run
+  longint later_cycle = -1;
+  bit     later_expected = 0;
+  int     raised_end = -1;          // a delay raised without a restart
+  int     raised_delay = 0;
+  int     raised_from = 0;          // first step read with it
+  bit     rebase_on_start = 0;
+  longint start_cycle = -1;         // start command, shadows load at its end
+  int     dropped_beats = 0;
+  bit     dropped_error = 0;
+  bit     last_line_error = 0;
 
   // PARTNER
   int     partner_mode = OFF;
@@ -155,6 +176,10 @@ module enable_edges_tb;
   int     old_taken = 0;
   int     new_taken = 0;
   int     serial = 0;
+  int     partner_limit = -1;
+  scripted_t script [$];
+  bit     offer_scripted = 0;
+  longint script_taken [$];
 
   // REPORTING
   function automatic void miss(string text);
@@ -185,11 +210,6 @@ module enable_edges_tb;
     return partner_force_new || (change_cycle >= 0 && cycle >= change_cycle + 2);
   endfunction
 
-  function automatic bit in_list(int pairs [$], int pair);
-    foreach (pairs[i]) if (pairs[i] == pair) return 1;
-    return 0;
-  endfunction
-
   task automatic drive_partner();
     int count;
     int taken;
@@ -204,18 +224,34 @@ module enable_edges_tb;
     end
     if (wave_in_valid && !offer_taken) return;
     offer_taken = 0;
+    offer_scripted = 0;
     wave_in_valid = 1'b0;
     phase_new = partner_new();
+
+    // A scripted beat goes out from its cycle on, and an empty script continues paced with the new pairs
+    if (partner_mode == SCRIPTED && script.size() != 0) begin
+      if (cycle < script[0].from) return;
+      serial++;
+      offer_scripted = 1;
+      wave_in_valid = 1'b1;
+      wave_in_line = script[0].line;
+      wave_in_wave0 = 18'(1000 + 2 * serial);
+      wave_in_wave1 = 18'(-(1001 + 2 * serial));
+      return;
+    end
+    if (partner_mode == SCRIPTED && !phase_new) return;
+
     count = phase_new ? new_pairs.size() : old_pairs.size();
     if (count == 0 || partner_mode == OFF) return;
     taken = phase_new ? new_taken : old_taken;
+    if (partner_limit >= 0 && taken >= partner_limit) return;
     position = taken % count;
     set = taken / count;
     steps = step_starts.size();
     if (phase_new) steps = change_step < 0 ? 0 : steps - change_step;
     case (partner_mode)
       CONTINUOUS: offer = 1;
-      PACED: offer = position != 0 || set < steps + partner_lead;
+      PACED, SCRIPTED: offer = position != 0 || set < steps + partner_lead;
       FINISH_SET: offer = position != 0;
       default: offer = 0;
     endcase
@@ -231,11 +267,15 @@ module enable_edges_tb;
     beat_t beat;
     ready_log[cycle] = wave_in_ready;
     valid_log[cycle] = wave_in_valid;
+    if (rebase_on_start && start_pulse_seen) rebase();
     if (step_start_seen) begin
       if (watch_change && enable_written_seen != enable_in_force_seen) begin
         if (change_cycle < 0) begin
           change_cycle = cycle;
           change_step = step_starts.size();
+        end else if (later_expected && later_cycle < 0) begin
+          later_cycle = cycle;
+          later_step = step_starts.size();
         end else begin
           extra_change = 1;
         end
@@ -246,13 +286,22 @@ module enable_edges_tb;
     if (wave_in_valid && wave_in_ready) begin
       beat = '{cycle, wave_in_line, wave_in_wave0, wave_in_wave1};
       offer_taken = 1;
+      if (offer_scripted) begin
+        void'(script.pop_front());
+        script_taken.push_back(cycle);
+      end
       if (change_cycle < 0 || cycle <= change_cycle) begin
         old_beats.push_back(beat);
       end else if (cycle == change_cycle + 1) begin
         beats_in_s1++;
         old_beats.push_back(beat);
-      end else begin
+      end else if (later_cycle < 0 || cycle <= later_cycle) begin
         new_beats.push_back(beat);
+      end else if (cycle == later_cycle + 1) begin
+        beats_in_s1++;
+        new_beats.push_back(beat);
+      end else begin
+        later_beats.push_back(beat);
       end
       if (partner_new()) new_taken++;
       else old_taken++;
@@ -260,6 +309,24 @@ module enable_edges_tb;
     if (wave_out_valid && wave_out_ready) outbound.push_back('{cycle, wave_out_line, wave_out_wave0, wave_out_wave1});
     if (probe_valid) probes.push_back('{cycle, probe_data});
   endtask
+
+  // The start pulse follows the command cycle. Beats taken before it are dropped, and the records
+  // start again with the pairs that the command loads.
+  function automatic void rebase();
+    start_cycle = cycle - 1;
+    rebase_on_start = 0;
+    dropped_error = expected_line_error();
+    dropped_beats = old_beats.size() + new_beats.size();
+    step_starts.delete();
+    probes.delete();
+    outbound.delete();
+    old_beats.delete();
+    new_beats.delete();
+    old_pairs = new_pairs;
+    old_taken = new_taken;
+    new_taken = 0;
+    partner_force_new = 0;
+  endfunction
 
   // APB MASTER
   longint issue_cycle = 0;
@@ -404,6 +471,7 @@ module enable_edges_tb;
     line_checks.delete();
     old_beats.delete();
     new_beats.delete();
+    later_beats.delete();
     outbound.delete();
     probes.delete();
     beats_in_s1 = 0;
@@ -411,7 +479,20 @@ module enable_edges_tb;
     change_cycle = -1;
     watch_change = 1;
     extra_change = 0;
+    change_expected = 1;
+    later_pairs.delete();
+    later_step = -1;
+    later_cycle = -1;
+    later_expected = 0;
+    raised_end = -1;
+    rebase_on_start = 0;
+    start_cycle = -1;
+    dropped_beats = 0;
+    dropped_error = 0;
     partner_force_new = 0;
+    partner_limit = -1;
+    script.delete();
+    script_taken.delete();
     old_taken = 0;
     new_taken = 0;
     offer_taken = 0;
@@ -424,33 +505,67 @@ module enable_edges_tb;
   // EXPECTED WAVES
   // Incident wave of line end k for step n. Sets before the change count from the start and are built
   // from beats taken up to cycle S; sets after it count from step e and are built from beats taken from
-  // S + 2 on. A beat taken in S + 1 is counted apart and belongs to neither.
+  // S + 2 on, and the same holds for a second change. A beat taken in S + 1 is counted apart and belongs
+  // to neither. The read for step n uses the delays loaded at the start of step n - 1.
+  function automatic int read_delay(int step, int k);
+    if (k == raised_end && step >= raised_from) return raised_delay;
+    return delay[k];
+  endfunction
+
+  function automatic beat_t phase_beat(int phase, int index, output bit present);
+    beat_t none;
+    none = '{-1, 1'b0, '0, '0};
+    present = 1;
+    case (phase)
+      0: if (index < old_beats.size()) return old_beats[index];
+      1: if (index < new_beats.size()) return new_beats[index];
+      default: if (index < later_beats.size()) return later_beats[index];
+    endcase
+    present = 0;
+    return none;
+  endfunction
+
   function automatic logic [17:0] incident(int step, int k, output bit known);
-    int set;
+    int phase = 0;
+    int base = 0;
+    int lag;
+    int position = -1;
     int index;
-    int position;
+    int pairs [$];
+    beat_t beat;
+    bit present;
     known = 1;
     if (step == 0) return '0;
-    if (change_step >= 0 && step > change_step) begin
-      if (!in_list(new_pairs, k / 2) || step - change_step < delay[k]) return '0;
-      set = step - change_step - delay[k];
-      position = new_pairs[0] == k / 2 ? 0 : 1;
-      index = set * new_pairs.size() + position;
-      if (index >= new_beats.size()) begin
-        known = 0;
-        return '0;
-      end
-      return k % 2 == 0 ? new_beats[index].wave0 : new_beats[index].wave1;
+    pairs = old_pairs;
+    if (later_step >= 0 && step > later_step) begin
+      phase = 2;
+      base = later_step;
+      pairs = later_pairs;
+    end else if (change_step >= 0 && step > change_step) begin
+      phase = 1;
+      base = change_step;
+      pairs = new_pairs;
     end
-    if (!in_list(old_pairs, k / 2) || step < delay[k]) return '0;
-    set = step - delay[k];
-    position = old_pairs[0] == k / 2 ? 0 : 1;
-    index = set * old_pairs.size() + position;
-    if (index >= old_beats.size()) begin
+    foreach (pairs[i]) if (pairs[i] == k / 2) position = i;
+    lag = read_delay(step, k);
+    if (position < 0 || step - base < lag) return '0;
+    index = (step - base - lag) * pairs.size() + position;
+    beat = phase_beat(phase, index, present);
+    if (!present) begin
       known = 0;
       return '0;
     end
-    return k % 2 == 0 ? old_beats[index].wave0 : old_beats[index].wave1;
+    return k % 2 == 0 ? beat.wave0 : beat.wave1;
+  endfunction
+
+  // Every beat is stored as the pair that its place in the order gives, and any other line flags it
+  function automatic bit expected_line_error();
+    bit found = dropped_error;
+    foreach (old_beats[i]) if (old_pairs.size() != 0 && old_beats[i].line != old_pairs[i % old_pairs.size()][0]) found = 1;
+    foreach (new_beats[i]) if (new_pairs.size() != 0 && new_beats[i].line != new_pairs[i % new_pairs.size()][0]) found = 1;
+    foreach (later_beats[i])
+      if (later_pairs.size() != 0 && later_beats[i].line != later_pairs[i % later_pairs.size()][0]) found = 1;
+    return found;
   endfunction
 
   task automatic check_outputs(int steps);
@@ -482,7 +597,8 @@ module enable_edges_tb;
     end
 
     for (int step = 0; step < steps; step++) begin
-      if (change_step >= 0 && step >= change_step) pairs = new_pairs;
+      if (later_step >= 0 && step >= later_step) pairs = later_pairs;
+      else if (change_step >= 0 && step >= change_step) pairs = new_pairs;
       else pairs = old_pairs;
       foreach (pairs[i]) begin
         expected_beats++;
@@ -508,6 +624,15 @@ module enable_edges_tb;
   function automatic string coverage(int steps);
     int carried = 0;
     bit known;
+    if (start_cycle >= 0) begin
+      for (int step = 1; step < steps; step++) begin
+        for (int row = 0; row < ROWS_PROBED; row++) begin
+          if (incident(step, row, known) != '0) carried++;
+        end
+      end
+      return $sformatf("%0d steps, %0d probe words and %0d outbound beats checked, %0d words carry sets taken after the start, %0d beats taken after it",
+                       steps, probes.size(), outbound.size(), carried, old_beats.size());
+    end
     for (int step = change_step + 1; change_step >= 0 && step < steps; step++) begin
       for (int row = 0; row < ROWS_PROBED; row++) begin
         if (incident(step, row, known) != '0) carried++;
@@ -525,10 +650,14 @@ module enable_edges_tb;
     read_register(STATUS, status);
     if (count != step_starts.size())
       miss($sformatf("STEP_COUNT %0d, but %0d step starts were seen", count, step_starts.size()));
-    if (status[2]) miss("STATUS.LINE_ERROR is set");
+    last_line_error = status[2];
+    if (status[2] && !expected_line_error()) miss("STATUS.LINE_ERROR is set");
+    if (!status[2] && expected_line_error()) miss("STATUS.LINE_ERROR is clear after a beat with a line out of order");
     if (status[1] != expect_overrun) miss($sformatf("STATUS.OVERRUN is %0d, expected %0d", status[1], expect_overrun));
     if (extra_change) miss("a second step started with a changed copy of LINE_ENABLE");
-    if (watch_change && change_cycle < 0) miss("the change of the pairs never took effect");
+    if (watch_change && change_expected && change_cycle < 0) miss("the change of the pairs never took effect");
+    if (!change_expected && change_cycle >= 0) miss($sformatf("step %0d started with a changed copy of LINE_ENABLE", change_step));
+    if (later_expected && later_cycle < 0) miss("the second change of the pairs never took effect");
     if (beats_in_s1 != 0) miss($sformatf("%0d beats were taken in cycle S + 1", beats_in_s1));
 
     // Step e is placed by its first probe word, which leaves at S + 24 without a stall
@@ -844,6 +973,326 @@ module enable_edges_tb;
     finish_case(expect_overrun);
   endtask
 
+  // RAISES BY LINE_ENABLE AROUND S
+  // Here the raise is a write of LINE_ENABLE = 3 that enables pair 1, whose ends carry a larger delay
+  // than the ends in force. It is placed around a change of the pairs written earlier in step e - 1, in
+  // the same way as the raises above.
+  //
+  // Margin sweep: pair 0 at delay 10 is in force with the ring at its bound and ends 2 and 3 at 40. The
+  // change disables pair 0, so a refused raise leaves no pair from step e on. On the counts before the
+  // clear the raise is far over the bound, and from the clear (m = 0, r = 1) it passes, after which
+  // step e + 1 starts a second change.
+  //
+  // Boundary sweeps: both pairs at delay 10 are in force under a step period of 80 to 82 cycles, which
+  // leaves step e - 1 room for three writes: the change, DELAY_2 raised to the exact bound while pair 1
+  // is disabled as written, and the raise. The partner stops at a set boundary, so up to S the next
+  // beat under both pairs completes no set and the raise fits. In S + 1 and S + 2 a new copy with
+  // fewer than two pairs makes that beat complete a set, whether it keeps pair 0 or disables both, and
+  // the raise is refused there. A raise accepted before S replaces the change, so both pairs stay in
+  // force and step e + 1 reads end 2 at the raised delay.
+  localparam int MARGIN = 0;
+  localparam int BOUNDARY_ONE = 1;
+  localparam int BOUNDARY_NONE = 2;
+
+  int enable_hits [3][int];
+  int enable_errors [3][int];
+  int enable_misses [3];
+  int raised_words [3];                 // nonzero probe words read at a raised delay
+
+  function automatic string enable_sweep_name(int kind);
+    case (kind)
+      MARGIN: return "enable_raise_margin";
+      BOUNDARY_ONE: return "enable_raise_boundary";
+      default: return "enable_raise_boundary_none";
+    endcase
+  endfunction
+
+  task automatic enable_raise_trial(int kind, int target, int shift, int variant);
+    logic [31:0] unused;
+    logic [31:0] value;
+    bit error;
+    bit accept;
+    bit known;
+    bit boundary = kind != MARGIN;
+    int change_mask = kind == BOUNDARY_ONE ? 1 : 0;
+    int latency;
+    int offset;
+    int checks;
+    int change;
+    int sets;
+    int raised;
+    int period = boundary ? 80 + variant : 0;
+    longint previous;
+    string sweep = enable_sweep_name(kind);
+    if (boundary) begin_case($sformatf("%s_%0d_%0d_%0d", sweep, target, shift, variant), 3, change_mask, '{10, 10, 10, 10}, period);
+    else begin_case($sformatf("%s_%0d_%0d_%0d", sweep, target, shift, variant), 1, 0, '{10, 10, 40, 40}, 0);
+    quiet_case = 1;
+    partner_mode = CONTINUOUS;
+    write_register(CTRL, 32'h1);
+
+    // Coefficient writes stall back-to-back steps to move S against the APB clock
+    wait_steps(2);
+    if (!boundary) for (int write = 0; write < variant; write++) write_register(COEF + 16'h3E00, 32'h0);
+    if (boundary) begin
+      wait_steps(10);
+      partner_mode = FINISH_SET;
+      wait_steps(16);
+    end else begin
+      wait_steps(12);
+    end
+    wait_next_start();
+    previous = step_starts[$];
+    change = step_starts.size();
+    partner_mode = FINISH_SET;
+    write_register(LINE_ENABLE, 32'(change_mask));
+    latency = int'(line_checks[$] - issue_cycle);
+    sets = old_beats.size() / old_pairs.size();
+    raised = 256 + change - sets;
+    if (boundary) begin
+      if (old_beats.size() % 2 != 0) miss("the partner stopped inside a set");
+      if (raised <= 10 || raised > 255) miss($sformatf("boundary delay %0d is not a raise from 10", raised));
+      write_register(LINE_END + 16'h8, 32'(2 << 8 | raised));
+      raised_end = 2;
+      raised_delay = raised;
+      raised_from = change + 1;
+    end
+    checks = line_checks.size();
+
+    wait_cycle(previous + (boundary ? period : STEP_CYCLES) + target - latency);
+    #(shift);
+    apb_access(1, LINE_ENABLE, 32'h3, unused, error);
+    wait_steps(change + 1);
+    if (step_starts.size() <= change || line_checks.size() != checks + 1) begin
+      miss("the raise check or step e could not be placed");
+      finish_case(0);
+      enable_misses[kind] += case_misses;
+      return;
+    end
+    offset = int'(line_checks[$] - step_starts[change]);
+    case (kind)
+      MARGIN: accept = offset >= 3;
+      default: accept = offset <= 0 || offset >= 3;
+    endcase
+
+    // What follows the raise
+    if (accept && offset < 0) change_expected = 0;
+    if (accept && offset >= 0) begin
+      later_expected = 1;
+      later_pairs = '{0, 1};
+    end
+    if (change_cycle >= 0 && change_cycle != step_starts[change]) miss("the change took effect at another step");
+    if (target == 0 && shift == 0 && variant == 0)
+      note($sformatf("next set %0d, r %0d at S + 1, raise to %0d", sets, change + 1, boundary ? raised : 40));
+    if (error == accept) miss($sformatf("raise checked in %s: pslverr %0d, expected %0d", cycle_text(offset), error, !accept));
+    read_register(LINE_ENABLE, value);
+    if (value[1:0] != (accept ? 2'd3 : 2'(change_mask)))
+      miss($sformatf("LINE_ENABLE reads %0d after the raise checked in %s", value[1:0], cycle_text(offset)));
+    if (enable_hits[kind].exists(offset)) enable_hits[kind][offset]++;
+    else enable_hits[kind][offset] = 1;
+    if (!enable_errors[kind].exists(offset)) enable_errors[kind][offset] = 0;
+    enable_errors[kind][offset] += error;
+
+    // Step e + 1 shows the second change, or the raised delay when the raise replaced the change
+    wait_steps(change + 3);
+    if (boundary && old_beats.size() != 2 * sets) miss("an old beat was taken after the raise was chosen");
+    if (step_starts.size() > change + 6) miss("the run went past step e + 5");
+    finish_case(0);
+    if (boundary && accept && offset < 0) begin
+      for (int step = change + 1; step < step_starts.size(); step++) if (incident(step, 2, known) != '0) raised_words[kind]++;
+    end
+    enable_misses[kind] += case_misses;
+  endtask
+
+  task automatic enable_raise_sweep(int kind);
+    string text = "";
+    enable_misses[kind] = 0;
+    raised_words[kind] = 0;
+    for (int variant = 0; variant < 3; variant++) begin
+      for (int target = -2; target <= 4; target++) begin
+        for (int shift = 0; shift < 20; shift += 4) enable_raise_trial(kind, target, shift, variant);
+      end
+    end
+    foreach (enable_hits[kind][offset])
+      text = {text, $sformatf(" %s:%0d/%0d", offset_text(offset), enable_errors[kind][offset], enable_hits[kind][offset])};
+    case_name = enable_sweep_name(kind);
+    case_misses = enable_misses[kind];
+    note($sformatf("refused/checked by cycle:%s", text));
+    if (kind != MARGIN) begin
+      note($sformatf("%0d probe words of line end 2 read at the raised delay after a raise that replaced the change",
+                     raised_words[kind]));
+      if (raised_words[kind] == 0) miss("no raise before S was followed by a read at the raised delay");
+    end
+    for (int offset = -1; offset <= 4; offset++)
+      if (!enable_hits[kind].exists(offset)) miss($sformatf("no raise was checked in %s", cycle_text(offset)));
+    if (case_misses == 0) $display("CASE %s PASS", case_name);
+    else $display("CASE %s FAIL %0d", case_name, case_misses);
+  endtask
+
+  function automatic string offset_text(longint offset);
+    return $sformatf("S%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  function automatic string cycle_text(longint offset);
+    return $sformatf("S %s %0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  // CHANGE LOADED BY A START COMMAND
+  // Halt, let the partner deliver beats of the old pairs while idle (ending in half a set with two
+  // pairs), write the change with the first beat of the new pairs on offer, and start. The command
+  // cycle C is the cycle before the start pulse, since the shadows load at its end. Ready must stay
+  // low up to C + 2, the first beat taken in C + 3 is set 0 of the lowest new pair, and every beat
+  // taken before the command is dropped. RUN is set with the command or after 100 idle cycles.
+  task automatic start_after_change(string name, int old_mask, int new_mask, int delays [4], bit with_run);
+    longint written;
+    int ready_cycles = 0;
+    int idle_beats;
+    begin_case(name, old_mask, new_mask, delays, 0);
+    change_expected = 0;
+    partner_mode = PACED;
+    partner_lead = 4;
+    write_register(CTRL, 32'h1);
+    wait_steps(6);
+    write_register(CTRL, 32'h0);
+    wait_idle();
+    repeat (40) @(negedge clk);
+
+    // Old beats while idle
+    idle_beats = old_beats.size();
+    partner_limit = old_taken + old_pairs.size() + 1;
+    partner_mode = CONTINUOUS;
+    repeat (40) @(negedge clk);
+    idle_beats = old_beats.size() - idle_beats;
+    if (idle_beats != old_pairs.size() + 1) miss($sformatf("%0d old beats taken while idle, expected %0d", idle_beats,
+                                                            old_pairs.size() + 1));
+
+    write_register(LINE_ENABLE, 32'(new_mask));
+    written = cycle;
+    partner_limit = -1;
+    partner_force_new = 1;
+    partner_mode = PACED;
+    repeat (100) @(negedge clk);
+    rebase_on_start = 1;
+    write_register(CTRL, with_run ? 32'h3 : 32'h2);
+    wait_cycle(cycle + 20);
+    if (start_cycle < 0) begin
+      miss("no start pulse was seen");
+      finish_case(0);
+      return;
+    end
+
+    for (longint at = written + 1; at <= start_cycle + 2; at++) if (ready_log[at]) ready_cycles++;
+    note($sformatf("%0d old beats dropped, written %0d cycles before the command, valid/ready%s", dropped_beats,
+                   start_cycle - written, start_trace(-1, 4)));
+    if (ready_cycles != 0)
+      miss($sformatf("wave_in_ready is high in %0d cycles from the write to C + 2", ready_cycles));
+    if (!valid_log[start_cycle + 3]) miss("no beat on offer in C + 3, so the check of ready did not run");
+    else if (!ready_log[start_cycle + 3]) miss("wave_in_ready is 0 in C + 3, expected 1 (ready rule on an empty ring)");
+    if (old_beats.size() == 0) miss("no beat of set 0 was taken");
+    else if (old_beats[0].cycle != start_cycle + 3)
+      miss($sformatf("first beat of set 0 taken in C + %0d, expected C + 3", old_beats[0].cycle - start_cycle));
+    else if (old_beats[0].line != old_pairs[0][0])
+      miss($sformatf("first beat of set 0 carries line %0d, expected the lowest pair %0d", old_beats[0].line,
+                     old_pairs[0]));
+    if (dropped_beats == 0 || (old_mask == 3 && dropped_beats % 2 == 0))
+      miss("no half set was dropped by the start");
+
+    if (!with_run) begin
+      repeat (100) @(negedge clk);
+      if (step_starts.size() != 0) miss("a step started before RUN was set");
+      write_register(CTRL, 32'h1);
+    end
+    wait_steps(12);
+    finish_case(0);
+  endtask
+
+  function automatic string start_trace(int from, int to);
+    string text = "";
+    for (int offset = from; offset <= to; offset++) begin
+      text = {text, $sformatf(" C%s%0d:%0d/%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset,
+                              valid_log[start_cycle + offset], ready_log[start_cycle + offset])};
+    end
+    return text;
+  endfunction
+
+  // LINE_ERROR ACROSS A CHANGE
+  // Two scripted beats are placed around S, with delays of 2 and 3 so that the sets they land in are
+  // read and probed within the run. After them the partner sends the new pairs in order.
+  //
+  // Both pairs to one: the first beat of a set (line 0) is taken before the write of LINE_ENABLE and the
+  // second (line 1) is offered from S + y. Taken up to S it completes the old set. Taken from S + 2 on it
+  // is the first beat of set 0, so it sets LINE_ERROR when pair 0 stays enabled and is stored as pair 0,
+  // and passes as pair 1 when pair 1 stays.
+  //
+  // One pair to both: the partner sends its first set of both pairs (line 0, then line 1) from S + x.
+  // Beats taken up to S are sets of the old single pair, so a line 1 beat there, or a line 1 beat that
+  // becomes the first beat of set 0, sets LINE_ERROR. In the last trial the line 0 beat is taken before
+  // the write and the line 1 beat is held to S + 2.
+  string error_text [string];
+  int    error_misses [string];
+  bit    error_offsets [string][longint];   // cycles, from S, of the beat that decides the trial
+
+  task automatic line_error_trial(string sweep, int old_mask, int new_mask, longint first_at, longint second_at,
+                                  bit first_early);
+    longint previous;
+    longint predicted;
+    string  label;
+    begin_case($sformatf("%s_%0d_%0d", sweep, first_at, second_at), old_mask, new_mask, '{2, 3, 2, 3}, 0);
+    quiet_case = 1;
+    partner_mode = PACED;
+    partner_lead = 4;
+    write_register(CTRL, 32'h1);
+    wait_steps(5);
+    partner_mode = FINISH_SET;
+    wait_steps(6);
+    wait_next_start();
+    previous = step_starts[$];
+    predicted = previous + STEP_CYCLES;
+    if (wave_in_valid || old_beats.size() % old_pairs.size() != 0) miss("the partner is not at a set boundary");
+
+    script.push_back('{first_early ? cycle + 1 : predicted + first_at, 1'b0});
+    script.push_back('{predicted + second_at, 1'b1});
+    partner_mode = SCRIPTED;
+    if (first_early) begin
+      while (script.size() == 2 && cycle < previous + 10) @(negedge clk);
+      if (script.size() == 2) miss("the first scripted beat was not taken before the write");
+    end
+    write_register(LINE_ENABLE, 32'(new_mask));
+    wait_change();
+    wait_cycle(predicted + 12);
+    if (change_cycle != predicted) miss($sformatf("step e started %0d cycles after step e - 1", change_cycle - previous));
+    if (script_taken.size() != 2) begin
+      miss("the scripted beats were not both taken");
+      label = "?";
+    end else begin
+      if (first_early && script_taken[0] >= line_checks[$]) miss("the first scripted beat was taken after the write");
+      label = $sformatf("%s/%s", first_early ? "early" : offset_text(script_taken[0] - change_cycle),
+                        offset_text(script_taken[1] - change_cycle));
+      error_offsets[sweep][script_taken[first_early ? 1 : 0] - change_cycle] = 1;
+    end
+    wait_steps(change_step + 8);
+    finish_case(0);
+    error_text[sweep] = {error_text[sweep], $sformatf(" %s:%0d", label, last_line_error)};
+    error_misses[sweep] += case_misses;
+  endtask
+
+  task automatic line_error_sweep(string sweep, int old_mask, int new_mask);
+    error_text[sweep] = "";
+    error_misses[sweep] = 0;
+    if (old_mask == 3) begin
+      for (int y = -3; y <= 4; y++) line_error_trial(sweep, old_mask, new_mask, 0, y, 1);
+    end else begin
+      for (int x = -3; x <= 3; x++) line_error_trial(sweep, old_mask, new_mask, x, x + 1, 0);
+      line_error_trial(sweep, old_mask, new_mask, 0, 2, 1);
+    end
+    case_name = sweep;
+    case_misses = error_misses[sweep];
+    note($sformatf("scripted beats taken in, LINE_ERROR:%s", error_text[sweep]));
+    if (!error_offsets[sweep].exists(0) || !error_offsets[sweep].exists(2))
+      miss("the deciding beat was not taken in both S and S + 2");
+    if (case_misses == 0) $display("CASE %s PASS", case_name);
+    else $display("CASE %s FAIL %0d", case_name, case_misses);
+  endtask
+
   // SEQUENCE
   initial begin
     $display("enable_edges: clk %0.2f ns, apb_clk %0.2f ns", CLK_PERIOD, APB_PERIOD);
@@ -862,6 +1311,15 @@ module enable_edges_tb;
     halt_and_run("halt_long_period", 1, 3, '{3, 4, 2, 5}, 60, 0);
     halt_and_run("halt_short_period", 3, 2, '{4, 3, 5, 3}, 25, 1);
     halt_and_run("halt_period_running", 2, 1, '{2, 3, 6, 4}, 600, 0);
+    enable_raise_sweep(MARGIN);
+    enable_raise_sweep(BOUNDARY_ONE);
+    enable_raise_sweep(BOUNDARY_NONE);
+    start_after_change("start_both_to_one", 3, 1, '{3, 4, 2, 5}, 0);
+    start_after_change("start_run_one_to_both", 1, 3, '{3, 4, 2, 5}, 1);
+    line_error_sweep("line_error_both_to_one", 3, 1);
+    line_error_sweep("line_error_both_to_second", 3, 2);
+    line_error_sweep("line_error_one_to_both", 1, 3);
+    line_error_sweep("line_error_second_to_both", 2, 3);
 
     case_name = "end";
     if (total_misses == 0) $display("EDGES PASS");

@@ -52,7 +52,9 @@ fi
 # RESULT
 # Every line must be one the testbench writes, every case must pass and the last result line must
 # be the pass line.
-cases="run_back_to_back run_with_gap run_full_ring raise_margin raise_boundary halt_long_period halt_short_period halt_period_running"
+cases="run_back_to_back run_with_gap run_full_ring raise_margin raise_boundary halt_long_period halt_short_period halt_period_running
+  enable_raise_margin enable_raise_boundary enable_raise_boundary_none start_both_to_one start_run_one_to_both line_error_both_to_one
+  line_error_both_to_second line_error_one_to_both line_error_second_to_both"
 unknown=$(grep -cvE '^(enable_edges: |NOTE |MISS |CASE |EDGES |- .*: Verilog \$finish|- S i m u l a t i o n|- Verilator: )' "$out/run.log" || true)
 if [ "$unknown" -ne 0 ]; then
   echo "EDGES FAIL $unknown unparsed lines in $out/run.log"

@@ -132,10 +132,11 @@ with the table in `runs/runs.rst`, and the sign-off figures in
   that stays enabled across a change restarts with the others and reads zero
   for its delay, and a partner that keeps running with the old pairs is not
   supported (design review C-1, C-3). The directed check of the cycles
-  around a change (`make eco12-edges`, run 31) leaves out a raise made by a
-  `LINE_ENABLE` write in `S + 1` or `S + 2`, a change loaded by a start
-  command and `LINE_ERROR` for a change in the middle of a set, and runs one
-  seed under Verilator only.
+  around a change (`make eco12-edges`, run 31) leaves out delays changing
+  inside a checked window and a start command written while busy, reads
+  `LINE_ERROR` only at the end of a trial, and runs one seed under Verilator
+  only. It found that the note misstated a raise checked in `S + 1` or
+  `S + 2` of a change to no pair, and the note was corrected (C-10).
 - Release 1.2's ECO had four held nets routed again, because their wires
   covered spare outputs that it connects, and its routing stage relies on
   reading the held nets' minimum-area patches from the DEF (run 29).
