@@ -6,7 +6,8 @@ them. These notes give what the top level needs to place, power, clock, time
 and test the four copies from the hand-off views, beyond the interface note.
 They describe release 1.2, the layout of run 29: release 1.1's layout (run
 26) with a metal-only ECO that fixes the line-pair fault, signed off in run
-30. A figure that names no run is run 29's or 30's where it changed from
+30 and rebuilt byte for byte and signed off again from a clean checkout in
+run 32. A figure that names no run is run 29's or 30's where it changed from
 release 1.1, and run 26's where it did not. Release 1.2 takes the place of
 release 1.1 with the same cells in the same places, the same outline, pins,
 pin order and abstract, and the section `Changes from release 1.1`_ lists

@@ -324,3 +324,13 @@ Runs
      - not applicable
      - not applicable
      - not applicable
+   * - 32 make signoff from a clean checkout, both releases; release bars
+     - 2026-12-25
+     - 91653aa
+     - SIGNOFF PASS on 1.1 (33 checks) and 1.2 (32), own checks passed on both, layouts byte for byte runs 26 and 29
+     - +0.316 (slow, sign-off, 1.2)
+     - 0.00
+     - +0.044 (fast, 1.2)
+     - 0
+     - 0
+     - 664,333 cell area

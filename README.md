@@ -44,8 +44,11 @@ on this layout, and every project script passed on the 1.2 layout and
 sources (scan flush, four-state reset check, clock report, floorplan and scan
 targets, views check, stricter antenna check, worst-path report), in the
 working tree, and `signoff run --release` passed on it too (32 checks,
-run 30). `make signoff` from a clean checkout has not yet
-built and signed off both releases. Worst setup at slow is +0.316 ns (release
+run 30). `make signoff` from a clean checkout of 91653aa then built both
+releases, byte for byte the layouts of runs 26 and 29, gave `SIGNOFF PASS`
+on 1.1 (33 checks) and on 1.2 (32 checks), and every project script passed
+on both. `signoff run --release` passed on both configurations in that
+checkout (run 32). Worst setup at slow is +0.316 ns (release
 1.1: +0.361 ns) and worst hold at fast +0.044 ns (+0.056 ns).
 
 ## Release 1.1
@@ -145,9 +148,6 @@ with the table in `runs/runs.rst`, and the sign-off figures in
   corner (189 ps where the typical corner gives 154 ps), so it buffered two
   pins that sign-off passed. Release 1.2's ECO reads timing one corner a
   session (`flow/scripts/metal_eco_timing.tcl`).
-- `make signoff` from a clean checkout, which now builds and signs off both
-  releases, has not been run for release 1.2. Its sign-off and own checks
-  ran in the working tree on the layout that make builds (run 30).
 - The power rose from 15.03 to 16.04 mW with decap, spares and the ECO.
   Release 1.1's clock network takes 7.96 mW of it (run 26); release 1.0's
   share was not recorded, so the rise is not broken down. Spare flops are
@@ -199,7 +199,8 @@ the patched copy of the sources and its synthesis, the metal-only ECO, the
 views, sign-off with `signoff/huahine_sss_1.2.toml`, the same own checks on
 the 1.2 layout and sources, the timing table before and after the ECO and the
 GDS layers that changed. `make release` runs `signoff --release` on both
-configurations after it.
+configurations after it. From a clean checkout at 8 threads `make signoff`
+took 2 hours 21 minutes for both releases (run 32).
 
 Other targets: `make cases`, `make synth`, `make floorplan`, `make place`,
 `make route`, `make gds`, `make views`, `make views-check`, `make pins`
@@ -214,7 +215,7 @@ eco12-abstracts` (refreshes `views/1.2/`). Each own check has a target that show
 it failing on a bad input: `xcheck-fault`, `scan-flush-fault`,
 `scan-flush-spare-fault`, `targets-fault`, `targets-spare-fault`,
 `clock-report-fault`, `views-check-fault`, `antenna-fault`,
-`arraytest-fault`, `proofs-fault`.
+`arraytest-fault`, `proofs-fault`, `eco12-edges-fault`.
 
 Tools that the project needs, as installed on the build machine:
 OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, the IHP SG13G2
