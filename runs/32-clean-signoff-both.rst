@@ -97,4 +97,8 @@ density was not checked (the macro is delivered without fill).
 Later commits change only documents, run records and project checks that
 ``make signoff`` does not run (the directed check and SRAM pattern of
 run 31), and the interface note's wording for cycles ``S + 1`` and ``S + 2``.
-None is an input of a stage that ran here.
+The note is the specification that the design file names, so the same
+checkout, brought to 5f84c66, ran ``signoff run --only lock,design`` on both
+configurations again, and both passed (2 of 2 and 1 of 1 lock items, 14 of
+14 design items). No other later change is an input of a stage that ran
+here.
