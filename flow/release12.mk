@@ -24,8 +24,8 @@ eco12-arraytest: eco12-source
 	ARRAYTEST_SOURCE=$(ECO12_SOURCE) $(PYTHON) tests/arraytest/measure.py --out build/arraytest-1.2 --faults 16
 
 # PAIR CHANGE AT THE CYCLE
-# Directed checks of the ready, raise and restart cycles around a pair change, and the same checks failing with
-# the ready hold taken out.
+# Directed checks of the ready, raise and restart cycles around a pair change, and the same checks failing on
+# two planted faults of the patched ring.
 eco12-edges: eco12-source
 	tests/enable_edges/run.sh build/enable_edges
 

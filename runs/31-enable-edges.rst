@@ -13,7 +13,8 @@ beat landed in which set. Every beat carries its own wave values. Cycle ``S``
 and the raise check cycle are taken from the sequencer and register block,
 and ``S`` is checked at the ports too (first probe word in ``S + 24``).
 
-Working tree at 0c40a18 with the new files, 2 threads::
+This run simulates RTL only, so it has no layout picture. Working tree at
+0c40a18 with the new files, 2 threads::
 
    NOTE run_back_to_back: change at step 7, valid/ready S-2:1/1 S-1:1/1 S+0:1/1 S+1:1/0 S+2:1/1 S+3:1/1 S+4:1/1
    NOTE run_full_ring: change at step 13, next set 260, r 14, bound 259, valid/ready S-4:1/0 S-3:1/0 S-2:1/0 S-1:1/1 S+0:1/0 S+1:1/0 S+2:1/0 S+3:1/0 S+4:1/1 S+5:1/1

@@ -1,6 +1,11 @@
 Run 32: both releases from a clean checkout
 ===========================================
 
+.. image:: 29-eco-region.png
+
+The layout is run 29's, shown above where the ECO changed it (release 1.1's
+whole layout is ``26-eco-signoff.png``).
+
 A clean clone of commit 91653aa with an empty ``build/`` (a link to a new
 folder under /var/cache), 8 threads, ``make signoff``. It built release 1.1
 from synthesis through the flow and its ECO, wrote the views, signed off
@@ -40,7 +45,8 @@ Release 1.1
    views: PASS, 0 failures, tolerance 2.0 ps
    ANTENNA PASS: 10 markers at 2 gates, 0 markers at 0 gates more than 10 % over the deck's limit, worst ratio 205.5
 
-The worst-path report gave run 26's classes.
+The worst-path summary is line for line the working tree's, whose 1.2
+excerpt is ``30-worst-paths.txt`` (1.1: ``26-worst-paths.txt``).
 
 Release 1.2
 -----------

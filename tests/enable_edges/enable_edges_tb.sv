@@ -700,11 +700,10 @@ module enable_edges_tb;
   endtask
 
   // CASES
-  // A change written during back-to-back steps, with the partner's beats on offer in every cycle from
-  // the write to S + 8 and the ring far from its bound. Step e - 1 ends at S - 1, so ready in S is left
-  // to the bound and a beat taken there is old.
-  task automatic run_back_to_back();
-    begin_case("run_back_to_back", 1, 3, '{3, 4, 2, 5}, 0);
+  // Pairs 01 to 11 written in step e - 1 of a run, with the partner's beats on offer in every cycle
+  // from the write to S + 8 and the ring far from its bound
+  task automatic change_in_run(string name, int period);
+    begin_case(name, 1, 3, '{3, 4, 2, 5}, period);
     partner_mode = PACED;
     partner_lead = 4;
     write_register(CTRL, 32'h1);
@@ -716,6 +715,12 @@ module enable_edges_tb;
     wait_cycle(change_cycle + 8);
     partner_mode = PACED;
     note($sformatf("change at step %0d, valid/ready%s", change_step, ready_trace(-2, 4)));
+  endtask
+
+  // Back-to-back steps. Step e - 1 ends at S - 1, so ready in S is left to the bound and a beat taken
+  // there is old.
+  task automatic run_back_to_back();
+    change_in_run("run_back_to_back", 0);
     expect_ready(1, 0, "a written change is held off in S + 1");
     expect_ready(2, 1, "ready rule on the counts before the clear, far from the bound");
     expect_ready(3, 1, "ready rule on the counts before the clear, far from the bound");
@@ -731,18 +736,7 @@ module enable_edges_tb;
     longint gap_start;
     int taken = 0;
     int ready_cycles = 0;
-    begin_case("run_with_gap", 1, 3, '{3, 4, 2, 5}, 60);
-    partner_mode = PACED;
-    partner_lead = 4;
-    write_register(CTRL, 32'h1);
-    wait_steps(6);
-    wait_next_start();
-    write_register(LINE_ENABLE, 32'h3);
-    partner_mode = CONTINUOUS;
-    wait_change();
-    wait_cycle(change_cycle + 8);
-    partner_mode = PACED;
-    note($sformatf("change at step %0d, valid/ready%s", change_step, ready_trace(-2, 4)));
+    change_in_run("run_with_gap", 60);
     if (line_checks.size() == 0 || line_checks[$] + 3 > change_cycle - 15) begin
       miss("the write of LINE_ENABLE did not land early enough in step e - 1");
     end else begin

@@ -96,7 +96,8 @@ release`. Its figures stand beside 1.1's below.
 
 Release 1.0 from runs 18 and 19 (commit 2f3f8f1), release 1.1 from runs 26
 and 27 (commit fbc8c0f), release 1.2 from runs 29 and 30 (commit bae6f82),
-unless the row says otherwise.
+unless the row says otherwise. Run 32 rebuilt releases 1.1 and 1.2 from a
+clean checkout of commit 91653aa and gave the same figures for both.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 |
 |---|---|---|---| --- |
