@@ -404,3 +404,13 @@ Runs
      - 0
      - 0
      - 609,232 cell area
+   * - 40 release 1.3 retimed at 7.69 ns
+     - 2026-12-25
+     - cb6077e layout, working tree scripts
+     - STA only (run 39's extraction, clk at 7.69 ns)
+     - -0.570 (slow, ``wave_in_valid``)
+     - not recorded
+     - +0.068 (fast)
+     - 0
+     - 0
+     - 609,232 cell area

@@ -41,8 +41,9 @@ WORST_SPEF_DIR ?= $(WORST_SIGNOFF)/parasitics
 WORST_OUT ?= build/worst-paths
 WORST_SLOW_CORNER ?= slow_1p08V_125C
 WORST_FAST_CORNER ?= fast_1p32V_m40C
+WORST_RETIME ?= 0
 
-worst_session = WORST_MODE=$(1) WORST_CORNER=$(2) WORST_SIDE=$(3) WORST_SIGNOFF=$(WORST_SIGNOFF) WORST_DB=$(WORST_DB) \
+worst_session = WORST_RETIME=$(WORST_RETIME) WORST_MODE=$(1) WORST_CORNER=$(2) WORST_SIDE=$(3) WORST_SIGNOFF=$(WORST_SIGNOFF) WORST_DB=$(WORST_DB) \
   WORST_SPEF_DIR=$(WORST_SPEF_DIR) WORST_OUT=$(WORST_OUT) \
   openroad -no_splash -no_init -threads 1 -exit scripts/worst_paths.tcl > $(WORST_OUT)/$(1)_$(2)_$(3).log 2>&1 \
   || { tail -n 5 $(WORST_OUT)/$(1)_$(2)_$(3).log; exit 1; }
@@ -61,6 +62,17 @@ worst-paths:
 	cat $(worst_tables) >> $(WORST_OUT)/summary.tsv
 	column -t -s "$$(printf '\t')" $(WORST_OUT)/summary.tsv > $(WORST_OUT)/summary.txt
 	cat $(WORST_OUT)/summary.txt
+
+# RETIME
+# The same report on a sign-off run's layout and parasitics with the compute clock at another period, for a
+# study before a change of period. Its slacks are not the run's figures, so they are not compared with them.
+RETIME_PERIOD ?= 7.69
+RETIME_OUT ?= build/retime
+
+retime:
+	$(MAKE) --no-print-directory worst-paths WORST_OUT=$(RETIME_OUT) WORST_RETIME=1 CLK_PERIOD_NS=$(RETIME_PERIOD)
+
+.PHONY: retime
 
 # POWER BY KIND AND UNIT
 # Sign-off's instance power table split by kind of cell and by unit, with the clock tree by level, cell and gate.
@@ -104,14 +116,14 @@ power-breakdown-fault:
 .PHONY: power-breakdown power-breakdown-fault
 
 # FROZEN START
-# Sign-off compares the pins, their order and the outline with release 1.2's layout. A clean checkout has no
-# 1.2 layout, so the cut-down start file is committed, and this target writes it again from release 1.2's
-# routed DEF (commit 86cd762, make eco12).
-START_SOURCE ?= build/flow/results/ihp-sg13g2/huahine_sss/eco-1.2/6_final.def
+# Sign-off compares the pins, their order and the outline with release 1.3's layout. A clean checkout has no
+# 1.3 layout, so the cut-down start file is committed, and this target writes it again from release 1.3's
+# routed DEF (commit cb6077e, make release). Its pins equal release 1.2's file, which it replaces.
+START_SOURCE ?= build/flow/results/ihp-sg13g2/huahine_sss/base/6_final.def
 
 start-def:
-	$(PYTHON) scripts/start_def.py $(START_SOURCE) signoff/start/huahine_sss_1.2.def \
-	  --label "release 1.2's 6_final.def (run 29, rebuilt byte for byte in run 32)" --macro RM_IHPSG13_1P_512x64_c2_bm_bist
+	$(PYTHON) scripts/start_def.py $(START_SOURCE) signoff/start/huahine_sss_1.3.def \
+	  --label "release 1.3's 6_final.def (run 38, rebuilt byte for byte in run 39)" --macro RM_IHPSG13_1P_512x64_c2_bm_bist
 
 .PHONY: start-def
 

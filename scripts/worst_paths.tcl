@@ -18,6 +18,12 @@ set margin [dict get {setup 1.0 hold 0.1} $side]
 if {[info exists ::env(WORST_MARGIN_NS)]} {
   set margin $::env(WORST_MARGIN_NS)
 }
+# A retime reads the layout and parasitics of a sign-off run under constraints of another compute period
+# (CLK_PERIOD_NS), so its slacks are not that run's figures and are not compared with them.
+set retime [expr {[info exists ::env(WORST_RETIME)] && $::env(WORST_RETIME)}]
+if {$retime && ![info exists ::env(CLK_PERIOD_NS)]} {
+  error "WORST_RETIME is set but CLK_PERIOD_NS is not"
+}
 set root [pwd]
 set stem $out_dir/${mode}_${corner}_$side
 
@@ -79,7 +85,9 @@ foreach {check minmax} {setup max hold min} {
     error "no figure $key in $signoff_dir/report.json"
   }
   set verdict reproduced
-  if {abs($ours - $theirs) > 0.0005} {
+  if {$retime} {
+    set verdict "not compared: constraints retimed to clk period $::env(CLK_PERIOD_NS) ns"
+  } elseif {abs($ours - $theirs) > 0.0005} {
     set verdict "NOT REPRODUCED"
     lappend mismatches $key
   }
@@ -198,9 +206,58 @@ proc stages {text} {
     }
   }
   set largest [lrange [lsort -real -decreasing -index 0 $steps] 0 2]
+  set ::path_parts [path_parts $text]
   set cells [lrange [lsort -real -decreasing -stride 2 -index 1 $by_cell] 0 3]
   list [join [lmap step $largest { format "%s %s" [lindex $step 0] [lindex $step 1] }] ", "] \
     [join [lmap {cell total} $cells { format "%s %.3f in %d" $cell $total [dict get $cell_count $cell] }] ", "]
+}
+
+# The data part of a path split into cell delays (steps at an output pin) and wire delays (steps at an input
+# pin), the units that it passes through in order, and where it starts, ends and how far it spreads, in um.
+proc path_parts {text} {
+  set cell 0.0
+  set wire 0.0
+  set units {}
+  set xs {}
+  set ys {}
+  set block [[ord::get_db] getChip]
+  set block [$block getBlock]
+  set data [regsub {data arrival time.*} $text {}]
+  if {[regexp -indices {clock network delay[^\n]*\n} $data range]} {
+    set data [string range $data [lindex $range 1] end]
+  }
+  foreach line [split $data \n] {
+    if {![regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+[v^]\s+(\S+)\s+\((\S+)\)} $line -> step name kind]} continue
+    if {$kind in {in out}} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    if {[get_property $pin direction] eq "output"} {
+      set cell [expr {$cell + $step}]
+    } else {
+      set wire [expr {$wire + $step}]
+    }
+    set instance [get_full_name [$pin instance]]
+    set unit [lindex [split $instance .] 0]
+    if {![string match u_* $unit]} {
+      set unit top
+    }
+    if {[lindex $units end] ne $unit} {
+      lappend units $unit
+    }
+    set db_inst [$block findInst $instance]
+    if {$db_inst ne "NULL"} {
+      lassign [$db_inst getLocation] x y
+      lappend xs [expr {$x / 1000.0}]
+      lappend ys [expr {$y / 1000.0}]
+    }
+  }
+  set place -
+  if {[llength $xs]} {
+    set place [format "from (%.0f, %.0f) to (%.0f, %.0f) um, spread x %.0f..%.0f, y %.0f..%.0f" \
+      [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end] \
+      [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+  }
+  list [format "cells %.3f ns, wires %.3f ns" $cell $wire] [join $units " > "] $place
 }
 
 # Launch and capture clock network delays, or - where the path has none.
@@ -213,7 +270,7 @@ proc clock_delays {text} {
   lrange $delays 0 1
 }
 
-set args {-format full -digits 3}
+set args {-format full -digits 3 -fields {input_pin}}
 sta::parse_report_path_options worst_paths args full 0
 
 set report [open $stem.txt w]
@@ -274,6 +331,8 @@ foreach class $classes {
     lassign [stages $text] largest cells
     puts $report "   largest steps: $largest"
     puts $report "   by cell: $cells"
+    lassign $::path_parts split units place
+    puts $report "   data part: $split; units: $units; cells $place"
     if {$number == 1} {
       if {[regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+[v^]?\s*(input|output) external delay} $text -> bound]
           || [regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+max_delay} $text -> bound]} {
