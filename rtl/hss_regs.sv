@@ -134,7 +134,13 @@ module hss_regs #(
   assign written = (access_data[30:0] & byte_mask) | (read_view[30:0] & ~byte_mask);
 
   // ERRORS
-  assign delay_zero = (index[5:2] == 4'b0010) & (written[7:0] == 8'd0);
+  // A zero delay is judged on the LINE_END register that the index selects, merged with the write data as
+  // `written` merges it, but without the whole read view: every register write enable waits on this error, and
+  // the read view's mux in front of it took 3 ns of the APB crossing's one-period bound.
+  logic [7:0] line_end_written;
+
+  assign line_end_written = (access_data[7:0] & byte_mask[7:0]) | (line_end_config[index[1:0]][7:0] & ~byte_mask[7:0]);
+  assign delay_zero = (index[5:2] == 4'b0010) & (line_end_written == 8'd0);
   assign start_command = (index == 6'd1) & access_strobe[0] & access_data[1];
   assign start_refused = start_command & (busy | step_start);
 
@@ -167,21 +173,27 @@ module hss_regs #(
   logic       line_refused;
   logic       line_commit;
 
+  // The largest is taken over the four masked delays as a tree of two levels, not a chain of four compares,
+  // which kept this APB crossing path within one compute period.
+  logic [7:0] enabled_after [4];
+  logic [7:0] larger_after [2];
+
   always_comb begin
     enable_after = line_enable_config;
     if (index == 6'd5 && access_strobe[0]) begin
       enable_after = access_data[1:0];
     end
-    largest_after = 8'd0;
     for (int k = 0; k < 4; k++) begin
       delay_after[k] = line_end_config[k][7:0];
       if (index == 6'(8 + k) && access_strobe[0]) begin
         delay_after[k] = access_data[7:0];
       end
-      if (enable_after[k/2] && (delay_after[k] > largest_after)) begin
-        largest_after = delay_after[k];
-      end
+      enabled_after[k] = enable_after[k/2] ? delay_after[k] : 8'd0;
     end
+    for (int h = 0; h < 2; h++) begin
+      larger_after[h] = (enabled_after[2*h + 1] > enabled_after[2*h]) ? enabled_after[2*h + 1] : enabled_after[2*h];
+    end
+    largest_after = (larger_after[1] > larger_after[0]) ? larger_after[1] : larger_after[0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

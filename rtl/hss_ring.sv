@@ -140,7 +140,8 @@ module hss_ring (
   logic [COUNT_WIDTH-1:0] write_lead_q;
   logic [COUNT_WIDTH-1:0] accept_lead_q;
   logic [COUNT_WIDTH-1:0] write_lead_change;
-  logic [COUNT_WIDTH-1:0] accept_lead_change;
+  logic [COUNT_WIDTH-1:0] accept_lead_taken;   // next count of sets taken if a beat is taken now
+  logic [COUNT_WIDTH-1:0] accept_lead_kept;    // next count if none is
 
   // Set read_step - DELAY_k is complete when write_lead + DELAY_k > 0
   for (genvar k = 0; k < 4; k++) begin : g_line_end
@@ -160,7 +161,13 @@ module hss_ring (
   assign read_done = read_slot[3] & ~stall;
 
   assign write_lead_change = {{(COUNT_WIDTH-1){1'b0}}, ring_write & head_last} - {{(COUNT_WIDTH-1){1'b0}}, read_done};
-  assign accept_lead_change = {{(COUNT_WIDTH-1){1'b0}}, accept & accept_last} - {{(COUNT_WIDTH-1){1'b0}}, read_done};
+
+  // Both outcomes of the cycle's beat are counted from registers, so that wave_in_valid, which arrives late
+  // from the far edge, only selects between them.
+  assign accept_lead_kept = ring_start ? '1 : accept_lead_q - {{(COUNT_WIDTH-1){1'b0}}, read_done};
+  assign accept_lead_taken = ring_start ? '1 + {{(COUNT_WIDTH-1){1'b0}}, accept_last}
+                                        : accept_lead_q + {{(COUNT_WIDTH-1){1'b0}}, accept_last}
+                                          - {{(COUNT_WIDTH-1){1'b0}}, read_done};
 
   // Every delay is below 256, so once the read step gets there the wave stays in use and the
   // 10-bit step count may wrap. Below 256 a raised delay reads zero again until it is reached.
@@ -173,11 +180,11 @@ module hss_ring (
     end else if (ring_start) begin
       read_step_q <= {{(COUNT_WIDTH-1){1'b0}}, 1'b1};
       write_lead_q <= '1;
-      accept_lead_q <= '1 + {{(COUNT_WIDTH-1){1'b0}}, accept & accept_last};
+      accept_lead_q <= accept ? accept_lead_taken : accept_lead_kept;
       long_run_q <= 1'b0;
     end else begin
       write_lead_q <= write_lead_q + write_lead_change;
-      accept_lead_q <= accept_lead_q + accept_lead_change;
+      accept_lead_q <= accept ? accept_lead_taken : accept_lead_kept;
       if (read_step_q[COUNT_WIDTH-1:8] != '0) begin
         long_run_q <= 1'b1;
       end
