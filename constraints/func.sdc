@@ -1,5 +1,13 @@
 # CLOCKS
-create_clock -name clk -period 8.51 [get_ports clk]
+# The compute clock runs at 130 MHz (7.69 ns), the speed grade of release 1.4. The same layout is also signed off
+# at release 1.3's 117.5 MHz: that configuration sets CLK_PERIOD_NS to 8.51, and every bound below that follows
+# the compute period follows it.
+if {[info exists ::env(CLK_PERIOD_NS)]} {
+  set clk_period $::env(CLK_PERIOD_NS)
+} else {
+  set clk_period 7.69
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name apb_clk -period 20.0 [get_ports apb_clk]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -44,7 +52,7 @@ set_output_delay {*}$clk_arrival -max 3.8 $probe_outputs
 set_output_delay {*}$clk_arrival -min 0.0 $probe_outputs
 
 # COMPUTE CLOCK: RESET AND SCAN
-set clk_quarter [expr {0.25 * 8.51}]
+set clk_quarter [expr {0.25 * $clk_period}]
 set clk_test_inputs [get_ports {rst_n scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set clk_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$clk_arrival -max $clk_quarter $clk_test_inputs
@@ -72,9 +80,9 @@ set_output_delay {*}$apb_arrival -min 0.0 [get_ports {scan_out[7]}]
 
 # CLOCK CROSSINGS
 # The APB request and its response cross between the asynchronous clocks through synchronizers, with their data held until acknowledged, so each path is bounded to one compute clock period instead of a clocked check.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 # Same bound for the acknowledge and the read data going back to the APB clock.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 # The clocks are asynchronous, so a hold check across the crossing has no meaning.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 # Same for the crossing back to the APB clock.

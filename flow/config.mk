@@ -20,7 +20,7 @@ export CORNERS = slow fast
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_CANONICALIZE_TCL = flow/scripts/synth_keep.tcl
 export ABC_AREA = 1
-export ABC_CLOCK_PERIOD_IN_PS = 8510
+export ABC_CLOCK_PERIOD_IN_PS = 7690
 export POST_SYNTH_TCL = flow/scripts/scan_replace.tcl
 
 # FLOORPLAN
@@ -45,7 +45,7 @@ export PDN_TCL = flow/scripts/pdn.tcl
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = flow/scripts/pins.tcl
-export PIN_START_DEF = signoff/start/huahine_sss_1.2.def
+export PIN_START_DEF = signoff/start/huahine_sss_1.3.def
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 export POST_RESIZE_TCL = flow/scripts/supplies.tcl

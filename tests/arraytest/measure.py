@@ -22,7 +22,7 @@ SRAMS = list(gen_array.CLAIMS)
 WORDS = 512
 WORD_BITS = 64
 WORD_MASK = (1 << WORD_BITS) - 1
-PERIOD = "+period_ns=8.51"
+PERIOD = "+period_ns=7.69"   # release 1.4's compute clock (design.json)
 TIMEOUT_SECONDS = 120
 
 

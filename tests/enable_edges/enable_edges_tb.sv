@@ -14,7 +14,7 @@ module enable_edges_tb;
   localparam logic [15:0] COEF = 16'h4000;
 
   // TIMING
-  localparam real CLK_PERIOD = 8.51;
+  localparam real CLK_PERIOD = 7.69;   // release 1.4's compute clock (design.json)
   localparam real APB_PERIOD = 20.0;
   localparam real DRIVE_DELAY = 1.0;    // inputs change this long after the clk edge
   localparam int STEP_CYCLES = 39;      // back-to-back step at eight lanes
