@@ -151,9 +151,12 @@ foreach inst [$::block getInsts] {
 }
 
 # FREE SINKS
-# Registers and SRAMs on a clock port's own net are gathered into groups of at most eight leaves within the
-# group span, and each group gets a head buffer at its centroid in place of a gate.
+# Registers on a clock port's own net are gathered into groups of at most eight leaves within the group span,
+# and each group gets a head buffer at its centroid in place of a gate. Each SRAM clock pin gets a head of its
+# own beside the pin that drives it directly, three cells shorter than a register's branch, so that the SRAM
+# can be clocked ahead of the registers that capture its read data (post_cts.tcl sets the lead).
 set heads 0
+set macro_heads 0
 foreach clock {clk apb_clk} {
   set port_net [[$::block findBTerm $clock] getNet]
   set sinks {}
@@ -166,6 +169,20 @@ foreach clock {clk apb_clk} {
     }
     lappend sinks [clock_pin $iterm]
   }
+  set register_sinks {}
+  foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    if {[[$iterm getInst] isBlock]} {
+      lassign $sink iterm x y
+      set head_input [add_buffer head $x $y [list $sink]]
+      [lindex $head_input 0] connect $port_net
+      incr heads
+      incr macro_heads
+    } else {
+      lappend register_sinks $sink
+    }
+  }
+  set sinks $register_sinks
   foreach group [split_pins $sinks $::free_group_sinks $::free_group_span] {
     lassign [centroid $group] x y
     set head_input [add_buffer head $x $y [list [add_local_tree $group $x $y]]]
@@ -197,4 +214,4 @@ foreach gate $gates {
   $gate setPlacementStatus FIRM
 }
 source flow/scripts/supplies.tcl
-utl::report "Local clock trees: [llength $gates] gates and $heads free heads, $::buffers_made buffers, $resized sized again"
+utl::report "Local clock trees: [llength $gates] gates and $heads free heads ($macro_heads at SRAMs), $::buffers_made buffers, $resized sized again"

@@ -21,7 +21,14 @@ foreach inst [$block getInsts] {
 # (run 36). Each head whose sinks arrive early on average, against the latest head of its clock, gets a chain of
 # sg13g2_buf_1 between itself and its root buffer, one for each whole pad delay of the difference. The pads of a
 # gate sit on its gated side, so they switch only when it is enabled.
+#
+# An SRAM's read data is captured by registers of the same clock, and its access time (6.86 ns at slow) took all
+# but 0.03 ns of the 7.69 ns period when its clock pin came 0.49 ns after theirs (release 1.3 retimed, run 40).
+# An SRAM's own head is therefore padded against the latest register head less a lead, so that the SRAM is
+# clocked between `sram_lead` and `sram_lead` plus one pad before the registers. The SRAM inputs lose that lead
+# from 4.5 ns of setup margin and gain it at hold. The registers' heads are judged among themselves.
 set pad_delay 0.11                ;# ns, sg13g2_buf_1 into sg13g2_buf_1 at slow
+set sram_lead 0.2                 ;# ns at slow
 estimate_parasitics -placement
 proc head_sinks {net} {
   set sinks {}
@@ -53,17 +60,32 @@ foreach inst [$block getInsts] {
     continue
   }
   set clock [get_property [get_pins "[$inst getName]/[[$input getMTerm] getName]"] clocks]
-  set arrivals [lmap pin [head_sinks [$output getNet]] {get_property $pin arrival_max_rise}]
+  set sinks [head_sinks [$output getNet]]
+  set arrivals [lmap pin $sinks {get_property $pin arrival_max_rise}]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  lappend heads [list $inst $output [get_name $clock] $mean]
+  set macro 0
+  foreach pin $sinks {
+    if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} {
+      set macro 1
+    }
+  }
+  lappend heads [list $inst $output [get_name $clock] $mean $macro]
+  if {$macro} continue
   if {![info exists latest([get_name $clock])] || $mean > $latest([get_name $clock])} {
     set latest([get_name $clock]) $mean
   }
 }
 set pads 0
+set macro_pads 0
 foreach head $heads {
-  lassign $head inst output clock mean
-  set count [expr {int(($latest($clock) - $mean) / $pad_delay)}]
+  lassign $head inst output clock mean macro
+  set target [expr {$macro ? $latest($clock) - $sram_lead : $latest($clock)}]
+  set count [expr {max(0, int(($target - $mean) / $pad_delay))}]
+  if {$macro} {
+    utl::report [format "SRAM head %s: sinks at %.3f ns, latest register head %.3f ns, %d pads" [$inst getName] \
+      $mean $latest($clock) $count]
+    incr macro_pads $count
+  }
   if {$count == 0} continue
   foreach iterm [[$output getNet] getITerms] {
     if {[$iterm isInputSignal]} {
@@ -84,7 +106,7 @@ foreach net [$block getNets] {
   }
 }
 detailed_placement
-utl::report "Head latency: $pads pads on [llength $heads] heads"
+utl::report "Head latency: $pads pads on [llength $heads] heads, $macro_pads of them at SRAM heads"
 
 # CLOCK FANOUT
 # The local trees hold eight loads a net by construction, but a branch point of the tree builder's trunk could
