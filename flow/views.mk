@@ -43,6 +43,8 @@ views-check: views
 
 # The same check must fail on damaged copies of the views, each against the same timing of the routed database:
 # - a pin of the abstract moved from Metal3 to Metal4
+# - the abstract's Metal2 obstruction cut back to start at y = 10.71 um, as release 1.3's abstract had it on
+#   every layer, which must be its only failure
 # - the fast model replaced by the slow corner's under the fast corner's name and conditions, which only its
 #   timing can give away
 # - the fast model as the writer left it, without the block's derates
@@ -50,12 +52,19 @@ views-check: views
 views_fault = $(views_dir)/fault
 views-check-fault: views-check
 	rm -rf $(views_fault)
-	for damage in lef lib underated arc; do \
+	for damage in lef obs lib underated arc; do \
 	  mkdir -p $(views_fault)/$$damage; \
 	  for view in $(views_dir)/huahine_sss*.*; do ln -s ../../$$(basename $$view) $(views_fault)/$$damage/; done; \
 	done
 	rm $(views_fault)/lef/huahine_sss.lef
 	sed '0,/LAYER Metal3 ;/s//LAYER Metal4 ;/' $(views_dir)/huahine_sss.lef > $(views_fault)/lef/huahine_sss.lef
+	rm $(views_fault)/obs/huahine_sss.lef
+	awk '/^  OBS/ { obs = 1 } obs && /LAYER Metal2 ;/ { layer = 1 } \
+	  layer && /RECT/ { $$3 = "10.71"; layer = 0 } { print }' $(views_dir)/huahine_sss.lef > $(views_fault)/obs/huahine_sss.lef
+	! $(VIEWS_PYTHON) scripts/check_views.py $(views_fault)/obs $(views_dir)/check $(views_fault)/obs.txt > /dev/null
+	grep -E "^FAIL" $(views_fault)/obs.txt
+	test "$$(grep -c -E '^FAIL' $(views_fault)/obs.txt)" = 1
+	grep -q -E "^FAIL LEF obstruction on Metal2 leaves part of the die open" $(views_fault)/obs.txt
 	rm $(views_fault)/lib/huahine_sss_fast.lib
 	sed -e 's/huahine_sss_slow/huahine_sss_fast/' -e 's/nom_voltage .*/nom_voltage : 1.32;/' \
 	  -e 's/nom_temperature .*/nom_temperature : -40.0;/' $(views_dir)/huahine_sss_slow.lib > $(views_fault)/lib/huahine_sss_fast.lib

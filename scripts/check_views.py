@@ -307,14 +307,17 @@ def check_abstract(lef, facts):
     drawn = set(occupied) | {layer for pin in lef["pins"].values() for layer, *box in pin["rects"]}
     if drawn - set(occupied):
         fail(f"LEF pins on layers {sorted(drawn - set(occupied))} that the layout does not use")
+    # A top-level router reads the abstract, so each layer that the block draws on is obstructed over the whole
+    # outline by one rectangle, and no strip of the block is left open to the top's wires.
     for layer, boxes_on_layer in obstructed.items():
         for c0, d0, c1, d1 in boxes_on_layer:
             if c0 < x0 or d0 < y0 or c1 > x1 or d1 > y1:
                 fail(f"LEF obstruction on {layer} reaches outside the die")
-        c0, d0 = min(box[0] for box in boxes_on_layer), min(box[1] for box in boxes_on_layer)
-        c1, d1 = max(box[2] for box in boxes_on_layer), max(box[3] for box in boxes_on_layer)
-        if (c0, d0, c1, d1) != (x0, y0, x1, y1):
-            note(f"LEF obstruction on {layer} spans ({c0}, {d0}) to ({c1}, {d1}) of the die's ({x0}, {y0}) to ({x1}, {y1})")
+        if not any(tuple(box) == (x0, y0, round(x1, 3), round(y1, 3)) for box in boxes_on_layer):
+            c0, d0 = min(box[0] for box in boxes_on_layer), min(box[1] for box in boxes_on_layer)
+            c1, d1 = max(box[2] for box in boxes_on_layer), max(box[3] for box in boxes_on_layer)
+            fail(f"LEF obstruction on {layer} leaves part of the die open: it spans ({c0}, {d0}) to ({c1}, {d1}) "
+                 f"of the die's ({x0}, {y0}) to ({x1}, {y1})")
     return bterms
 
 
@@ -591,7 +594,7 @@ def main():
             fail(f"view {views / name} is missing or empty")
     if failures:
         return finish(arguments.report, report)
-    for mode, period in (("func", 8.51), ("shift", 40.0)):
+    for mode, period in (("func", 7.69), ("shift", 40.0)):   # release 1.4's compute clock
         text = (views / f"{TOP}_{mode}.sdc").read_text()
         clocks = dict(re.findall(r"create_clock -name (\w+) -period ([\d.]+) ", text))
         if set(clocks) != {"clk", "apb_clk"} or float(clocks["clk"]) != period:

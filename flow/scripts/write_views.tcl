@@ -50,6 +50,28 @@ source flow/scripts/derate_model.tcl
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/huahine_sss.lef.raw
 
+  # The writer obstructs each layer only over the bounding box of its shapes, which left a strip along the south
+  # edge open on every layer of release 1.3's abstract. A top-level router reads the LEF, so every layer that the
+  # block draws on is obstructed over the whole outline; the pins stay reachable from the outline's edge.
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set outline [format "RECT  %s %s %s %s ;" {*}[lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+    expr {$value / double($dbu)}
+  }]]
+  set outline [regsub -all {\.0\M} $outline {}]
+  set stream [open $views/huahine_sss.lef.raw]
+  set text [read $stream]
+  close $stream
+  if {![regexp -indices {\n  OBS\n.*?\n  END\n} $text span]} {
+    error "no OBS section in the abstract"
+  }
+  lassign $span first last
+  set section [string range $text $first $last]
+  set widened [regsub -all {RECT +[-0-9.]+ +[-0-9.]+ +[-0-9.]+ +[-0-9.]+ ;} $section $outline]
+  set stream [open $views/huahine_sss.lef.raw w]
+  puts -nonewline $stream [string replace $text $first $last $widened]
+  close $stream
+
   # Fill and other cells without a signal pin are left out of the netlist. Antenna diodes stay in.
   set physical {}
   foreach library [[ord::get_db] getLibs] {
