@@ -1,13 +1,14 @@
 PYTHON ?= /usr/bin/python3
 CONFIG := signoff/huahine_sss.toml
+CONFIG_851 := signoff/huahine_sss_8.51.toml
 export NUM_CORES ?= 8
 
-.PHONY: test ci cases check-cases function early xcheck xcheck-fault arraytest arraytest-fault
+.PHONY: test ci cases check-cases function function-8.51 early xcheck xcheck-fault arraytest arraytest-fault
 
 # CONTINUOUS INTEGRATION
 test: ci
 
-ci: check-cases function arraytest edges proofs ci-flow early targets xcheck
+ci: check-cases function function-8.51 arraytest edges reset-abort proofs equiv ci-flow early targets xcheck
 
 # MODEL AND CASES
 cases:
@@ -23,6 +24,10 @@ check-cases:
 # SIGN-OFF GROUPS RUN IN CI
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/function
+
+# The same layout is signed off at release 1.3's 8.51 ns too, with its own design file.
+function-8.51: build/design_8.51.json
+	signoff run $(CONFIG_851) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/function-8.51
 
 early: place-gp
 	signoff run $(CONFIG) --early $(GP_ODB) --out build/signoff/early
@@ -60,6 +65,7 @@ edges-fault:
 .PHONY: edges edges-fault
 
 include scripts/checks.mk
+include tests/reset_abort/rules.mk
 
 # MUTANT EQUIVALENCE PROOFS
 # BUSY does not depend on valid_q[4], and the slave's QUEUED state answers like IDLE for an APB4 master.
@@ -73,3 +79,22 @@ proofs-fault:
 	! tests/proofs/run.sh build/proofs-fault/queued tests/proofs/fault queued
 
 .PHONY: proofs proofs-fault
+
+# EQUIVALENCE WITH RELEASE 1.3
+# The modules that the 130 MHz grade changed are proved sequentially equivalent to release 1.3's (commit cb6077e),
+# registers matched by name.
+EQUIV_REFERENCE = cb6077e
+equiv:
+	tests/equiv/run.sh build/equiv/hss_ring hss_ring $(EQUIV_REFERENCE)
+	tests/equiv/run.sh build/equiv/hss_regs hss_regs $(EQUIV_REFERENCE)
+
+# The same proof on a copy of the ring in which a restart takes the other outcome of the count must fail.
+equiv-fault:
+	rm -rf build/equiv-fault
+	mkdir -p build/equiv-fault
+	sed '0,/accept ? accept_lead_taken : accept_lead_kept/s//accept ? accept_lead_kept : accept_lead_taken/' \
+	  rtl/hss_ring.sv > build/equiv-fault/hss_ring.sv
+	! cmp -s rtl/hss_ring.sv build/equiv-fault/hss_ring.sv
+	! tests/equiv/run.sh build/equiv-fault/ring hss_ring $(EQUIV_REFERENCE) build/equiv-fault/hss_ring.sv
+
+.PHONY: equiv equiv-fault

@@ -120,10 +120,21 @@ clock-report-fault: gds
 
 # SIGN-OFF
 # Every check runs even after one has failed, and the target fails if any did. The views are built first, since
-# sign-off compares the committed abstracts with them.
-signoff: gds stitched views
+# sign-off compares the committed abstracts with them. The layout is signed off at release 1.4's 7.69 ns and, in a
+# second configuration over the same files, at release 1.3's 8.51 ns, for a top that keeps that rate; the checks
+# whose figures follow the compute period (worst paths, power) run on both.
+build/design_8.51.json: design.json scripts/design_rate.py
+	mkdir -p build
+	$(PYTHON) scripts/design_rate.py design.json 8.51 $@
+
+design-8.51: build/design_8.51.json
+
+signoff: gds stitched views build/design_8.51.json
 	status=0; \
-	signoff run $(CONFIG) --out build/signoff/full -j 6 || status=1; \
+	signoff run $(CONFIG) --out build/signoff/full -j 6 > build/signoff-full.log 2>&1 & first=$$!; \
+	signoff run $(CONFIG_851) --out build/signoff/full-8.51 -j 6 > build/signoff-full-8.51.log 2>&1 & second=$$!; \
+	wait $$first || status=1; cat build/signoff-full.log; \
+	wait $$second || status=1; cat build/signoff-full-8.51.log; \
 	$(MAKE) --no-print-directory scan-flush NETLIST=$(layout_results)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
@@ -131,16 +142,20 @@ signoff: gds stitched views
 	$(MAKE) --no-print-directory views-check -o views || status=1; \
 	$(MAKE) --no-print-directory antenna ANTENNA_GDS=$(layout_results)/6_final.gds || status=1; \
 	$(MAKE) --no-print-directory worst-paths WORST_SIGNOFF=build/signoff/full || status=1; \
+	CLK_PERIOD_NS=8.51 $(MAKE) --no-print-directory worst-paths WORST_SIGNOFF=build/signoff/full-8.51 \
+	  WORST_OUT=build/worst-paths-8.51 || status=1; \
 	$(MAKE) --no-print-directory edges || status=1; \
 	$(MAKE) --no-print-directory power-breakdown POWER_SIGNOFF=build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory power-breakdown POWER_SIGNOFF=build/signoff/full-8.51 \
+	  POWER_OUT=build/power-breakdown-8.51 || status=1; \
 	$(MAKE) --no-print-directory clock-tree-png -o gds || status=1; \
 	exit $$status
 
-# The release bars on the same layout: nothing may be open.
+# The release bars on the same layout at 7.69 ns: nothing may be open.
 release: signoff
 	signoff run $(CONFIG) --release --out build/signoff/release -j 6
 
-.PHONY: cts route gds stitched clock-report clock-report-fault signoff release
+.PHONY: cts route gds stitched clock-report clock-report-fault signoff release design-8.51
 
 # IR-DROP FEED POINTS
 power-sources:

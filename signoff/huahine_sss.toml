@@ -47,21 +47,32 @@ from = ["u_apb_cdc.response_error", "u_apb_cdc.response_data"]
 reason = "response hold registers, loaded before the acknowledge rises and stable while the synchronized acknowledge is high"
 
 [frozen]
-start = "signoff/start/huahine_sss_1.2.def"
+start = "signoff/start/huahine_sss_1.3.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "release 1.3 takes the place of release 1.2 at the top, so its pins, their order and the outline stay those of 1.2's layout"
+reason = "release 1.4 takes the place of release 1.3 at the top, so its pins, their order and the outline stay those of 1.3's layout"
+
+# SPEED GRADE
+# Release 1.4 sells a step of 300 ns: 39 cycles of the 130 MHz compute clock.
+[[goal]]
+figure = "period_ns"
+max = 7.69
+
+[[goal]]
+figure = "step_time_ns"
+value = "bench_step_cycles * period_ns"
+max = 300
 
 # POWER
-# Release 1.2's clock network took 7.96 mW of its 16.04 mW on the workload at the typical corner, most of it in
-# clock buffers that its sinks do not need (run 34). Release 1.3 must at least halve the clock network, and the
-# total falls with it.
+# Release 1.3 cut the clock network to 3.05 mW of 11.10 mW on the workload at 117.5 MHz (run 38). At 130 MHz the
+# same switching gives 11.10 * 130 / 117.5 = 12.3 mW. The grade keeps the clock network within release 1.3's
+# bound and the total within 13.5 mW, so that it gives back none of 1.3's clock recovery.
 [[goal]]
 figure = "clock_power_mw"
 max = 4.0
 
 [[goal]]
 figure = "power_mw"
-max = 12.5
+max = 13.5
 
 [[rebuilt]]
 committed = "views/huahine_sss.lef"
