@@ -493,7 +493,9 @@ compute domain leaves reset an access may still be refused. Counted from the
 setup cycle to the completing cycle, an isolated register access takes 5 to 6
 ``apb_clk`` cycles. An access refused because the APB side sees the compute
 domain in reset leaves the crossing idle, so the next access that is not
-refused takes 5 to 6 ``apb_clk`` cycles as well, whatever the gap before it.
+refused takes exactly the cycles of an isolated access set up at the same
+point of the two clocks (5 to 6 ``apb_clk`` cycles), whatever the gap before
+it.
 A refused access changes nothing. Unlisted bits read 0.
 
 .. list-table::
