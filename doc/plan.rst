@@ -11,8 +11,9 @@ Each step multiplies a 16-entry vector (states, incident waves and held
 inputs) by a 16 x 16 coefficient matrix chosen from 32 sets by the switch
 state, rounds the 16 sums to 18 bits, and writes them back as next states,
 outgoing waves and probe samples. The macro is one flat level,
-``huahine_sss``, in IHP SG13G2. It runs the compute clock ``clk`` at 8.51 ns
-and the APB clock ``apb_clk`` at 20 ns, asynchronous to it. What is seen at
+``huahine_sss``, in IHP SG13G2. It runs the compute clock ``clk`` at 7.69 ns
+(130 MHz, release 1.4) and the APB clock ``apb_clk`` at 20 ns, asynchronous
+to it. The same layout is also signed off at release 1.3's 8.51 ns. What is seen at
 the ports and registers is specified in the interface note (Huahine-SSS
 interface), and the Python model in ``model/`` is the reference for every
 bit.
@@ -61,7 +62,7 @@ Lane count
 
 ``LANES`` is the only sizing parameter. The lanes must divide the 16 rows, and
 the specification accepts four or eight. A step takes ``16 / LANES`` passes of
-16 column cycles plus the loop, so eight lanes give 32 + 7 = 39 cycles (332 ns)
+16 column cycles plus the loop, so eight lanes give 32 + 7 = 39 cycles (300 ns)
 and four give 64 + 7 = 71 cycles.
 
 We chose eight lanes from the first synthesis (run 01). It gave 30,768 cells,
@@ -134,6 +135,21 @@ A column moves through seven register stages.
    * - WB
      - Back-buffer write, threshold compare, flag registers, probe and beat capture
 
+Release 1.4 keeps these stages and runs them at 7.69 ns, so a step of 39
+cycles takes 39 x 7.69 = 300 ns, which is the step time that release 1.4
+sells. The step loop of 7 cycles and the 39 step cycles must not grow,
+although the specification's loop limit of 11 would allow four more cycles. A
+path that misses 7.69 ns is fixed in its logic or its placement, not with an
+added stage.
+
+Each stage has 7.43 ns at slow before the capture setup (see Timing budget).
+READ holds the SRAM access alone and is the tightest stage. MUL, ACC and RND
+hold the multiplier tree, the 40-bit add and the rounding, one each. When
+release 1.3's layout was timed at 7.69 ns (run 40), the twelve worst
+register-to-register endpoints were all in ``u_ring``, ``u_regs`` and
+``u_apb_cdc``, from +0.544 to +1.024 ns. No lane register was among them, so
+every lane stage kept more than 1.0 ns on that layout.
+
 The two carry-save rows are 40 bits wide with the sign carried to bit 39.
 Two 34-bit rows whose bit 33 is set both would sum to the product minus
 2^34 (x = 66151, c = 24897 is one such pair), so the wider rows are needed
@@ -151,8 +167,9 @@ of its own. From the last MUL of a step (edge E) the edges are ACC (E+1),
 RND (E+2), WB with the flags (E+3), ISSUE (E+4), the SRAM's input edge (E+5),
 READ capture (E+6), XFER (E+7) and the first MUL (E+8). Eight edges make a
 39-cycle step at eight lanes, a loop of 7 cycles as the specification counts
-it (step cycles minus ``256 / LANES``), against a limit of 11. The remaining
-four cycles are kept for transport stages that placement may call for.
+it (step cycles minus ``256 / LANES``), against a limit of 11. The
+specification would allow four more cycles, but release 1.4 sells the
+39-cycle step of 300 ns, so none is spent on transport stages.
 
 Incident waves for step ``n+1`` are read from the ring late in the last pass
 of step ``n`` and written into their back-buffer entries before the buffers
@@ -190,15 +207,21 @@ Clocking and reset
 
 ``clk`` enters at the centre of the north edge. The tree serves every flop
 behind the clock gates and the five SRAM clock pins, with the kit's fanout
-limit of 8. Insertion delay must stay within 2.7 ns at the slow corner and
-skew within 0.6 ns, counted over every flop and SRAM clock pin, because the
-top balances the four solvers and the line fabric against that figure. The
-SRAM clock pins are balanced with the flops. SRAM input hold is met with delay
-cells rather than a clock lead, because a lead large enough to pay the address
-hold (0.43 ns) plus the flop spread would break the 0.6 ns skew limit.
+limit of 8. Over every flop and SRAM clock pin, insertion delay must stay
+within 2.7 ns and skew within 0.6 ns at the slow and fast corners, because
+the top balances the four solvers and the line fabric against that figure.
+Clock pin slew must stay within 150 ps at typical.
+
+From release 1.4 on, the SRAM clock pins are clocked ahead of the registers
+by the lead set in the clock tree below. The lead is there for the SRAM read
+stage (see Timing budget), and the skew limit bounds it. SRAM input hold is
+still met with delay cells from the flow's hold repair, and the lead only
+adds to its margin. A lead large enough to pay the address hold (0.43 ns)
+plus the flop spread would break the 0.6 ns skew limit.
 
 Every register stage sits behind an ``hss_clock_gate`` whose enable is the
-stage's valid bit and not the stall, and whose test enable is ``scan_en``.
+stage's valid bit with the stall masked out (``xfer_valid & ~stall`` in a
+lane), and whose test enable is ``scan_en``.
 
 Clock tree
 ~~~~~~~~~~
@@ -210,14 +233,17 @@ took 7.96 mW of 16.04 mW on the workload, because the builder picked
 ``sg13g2_buf_16`` for every cell, gave each gated net an H-tree of its own
 and padded the free branches with full-rate delay buffers (runs 34 and 35).
 
-- Every flop and SRAM clock pin sits four cells below the trunk: a head, a
-  root buffer beside it, a group buffer and a leaf buffer, with the pads
-  described below between head and root where a head is early. The head
-  is the clock gate. Flops and SRAMs on a clock port's own net are gathered
-  into groups of at most 64 sinks within 600 um of half perimeter, and each
-  group gets an ``sg13g2_buf_1`` head, whose output stage equals the gate's.
-  Equal depth balances gated and free branches and the SRAM clock pins
-  without delay buffers.
+- Every flop clock pin sits four cells below the trunk: a head, a root
+  buffer beside it, a group buffer and a leaf buffer, with the pads
+  described below between head and root where a head is early. The head is
+  the clock gate. Flops on a clock port's own net are gathered into groups
+  of at most 64 sinks within 600 um of half perimeter, and each group gets an
+  ``sg13g2_buf_1`` head, whose output stage equals the gate's. Equal depth
+  balances gated and free branches without delay buffers.
+- Each SRAM clock pin has a head to itself, an ``sg13g2_buf_1`` on the
+  port's net beside the pin that drives the pin directly. This branch is
+  three cells shorter than a register's, so the SRAM starts early and its
+  pads set how far it leads.
 - Each gate is moved to the centroid of its sinks before the tree is built,
   so that the gated net, which switches only when enabled, carries the
   distance.
@@ -235,23 +261,36 @@ and padded the free branches with full-rate delay buffers (runs 34 and 35).
   within 150 um and a buffer every 300 um, about 90 to 120 fF a stage. Level
   balancing and dummy loads are off, because the heads' subtrees have equal
   depth.
-- Equal depth does not give equal delay: a small net's light stages switch
+- Equal depth does not give equal delay. A small net's light stages switch
   faster than a large net's loaded ones, and the trunk reaches the heads at
   different times. After the trunk is built, the timer gives each head's
-  mean sink arrival at slow on placement parasitics, and each head that is
-  early against the latest head of its clock gets a chain of
-  ``sg13g2_buf_1`` (0.11 ns each) between itself and its root buffer, one
+  mean sink arrival at slow on placement parasitics, and each register head
+  that is early against the latest register head of its clock gets a chain
+  of ``sg13g2_buf_1`` (0.11 ns each) between itself and its root buffer, one
   for each whole pad delay of the difference. A gate's pads are on its gated
   side, so they switch only when it is enabled. On release 1.3's placement
   this took the skew at global route from 0.598 to 0.298 ns at slow for 253
   pads and 0.1 mW (run 37).
+- An SRAM head is padded between itself and its pin to the latest register
+  head less 0.2 ns. Because only whole pads are added, the SRAM pin ends 0.2
+  to 0.31 ns ahead of the latest register head. The register heads end
+  within one pad below the latest, so an SRAM leads the head of its capture
+  flops by 0.09 to 0.31 ns at placement. The SRAM heads are on the free
+  clock, and their pads switch in every cycle.
+- Skew is counted over flops and SRAM pins together, and an SRAM pin adds
+  to it only where it falls below the earliest register. The skew is then
+  the larger of the registers' spread (0.294 ns at slow in run 38) and the
+  lead plus the distance of the latest register pin above the latest head's
+  mean arrival. With the full 0.31 ns of lead, that distance must stay
+  within 0.29 ns. For this reason the lead is not raised to help hold.
 - The clock nets keep the default rule and the router's layers. A
   non-default rule stops repair after the tree (ODB-0445), and Metal2 to
   Metal5 differ little in capacitance.
 
 A register that the builder could not cluster was wired to a far branch in
 release 1.1 (a clock pin at 154 ps). In this tree the builder never sees a
-register, so every clock pin is driven by a leaf within 250 um.
+register, so every register clock pin is driven by a leaf within 250 um and
+every SRAM clock pin by its head or last pad beside the pin.
 
 Each domain has its own reset synchronizer. The compute reset is synchronized
 on assertion as well as release, so registers that drive SRAM pins change only
@@ -335,10 +374,27 @@ address registers.
 In the signed-off layouts (runs 10 and 17) the placer puts the lanes in a band along
 the northern SRAM row and the registers, APB logic and state vector in the
 south, between the southern capture registers. The pins stand on the edges
-that the plan gives them. From release 1.1 on, the flow places every signal pin where
-release 1.0's layout has it (``flow/scripts/pins.tcl`` reads the frozen
-check's start file), since a new netlist let the pin placer move 178 pins
-(run 25).
+that the plan gives them. From release 1.1 on, the flow places every signal
+pin where the release before has it, since a new netlist let the pin placer
+move 178 pins (run 25). ``flow/scripts/pins.tcl`` reads the frozen check's
+start file, which for release 1.4 is taken from release 1.3's routed DEF
+(run 38). The outline, the pins and their order have not changed since
+release 1.0.
+
+Release 1.4 keeps that outline and those pins, so two long distances of
+release 1.3's layout stay in paths that are tight at 7.69 ns (run 40, on the
+layout of run 38):
+
+- ``wave_in_valid`` enters on the east edge at x = 1874 um, while the ring's
+  accept counters (``u_ring.accept_lead_q``) were placed at x = 777 to
+  837 um. The input acts in the cycle it arrives, so the whole distance is in
+  its path, and release 1.4 leaves it only a select at the end (see Timing
+  budget).
+- The clock gates of the held-input registers (``u_regs.g_hold``) follow
+  their registers to the state vector, at x = 1281 um. A register write
+  enable starts from the APB crossing registers in the west
+  (``u_apb_cdc.access_address`` at x = 371 um) and passes the register
+  decode, so it crosses about 900 um, which took 1.2 ns of wire buffers.
 
 Over the SRAMs only Metal5 and TopMetal1 are free for signals, and a
 TopMetal1 wire takes two of its 2.28 um tracks. Global routing therefore gets
@@ -415,25 +471,182 @@ TopMetal2, which carries the chip's grid. Static IR drop must stay within 3 %
 per rail, fed where the chip's TopMetal2 straps will cross our TopMetal1 pins.
 Signal routing uses Metal2 to TopMetal1.
 
-Decap is sized at ten times the capacitance switched per cycle. At 15.03 mW,
-1.2 V and 117.5 MHz, ``P / (V^2 f)`` gives 88.6 pF, so we place 886 pF of
-``sg13g2_decap_8`` (35.5 fF) and ``sg13g2_decap_4`` (17.9 fF), values measured
-in ngspice on the kit's netlists at 1.2 V. It goes into the sites left after
-the clock tree and global-route repair, before detailed routing, so that the
-router keeps its spacing to the decap's Metal1. Run 22 placed 27,690 cells,
-with 19.7 uW of typical leakage.
+Decap is sized at ten times the capacitance switched per cycle. The first
+sizing, at 15.03 mW, 1.2 V and 117.5 MHz, gave ``P / (V^2 f)`` = 88.6 pF, so
+we place 886 pF of ``sg13g2_decap_8`` (35.5 fF) and ``sg13g2_decap_4``
+(17.9 fF), values measured in ngspice on the kit's netlists at 1.2 V. The
+charge switched per cycle does not depend on the clock rate, because the
+power rises in proportion to f. Release 1.3's 11.10 mW at 117.5 MHz gives
+65.6 pF, and the same switching at 130 MHz (12.3 mW) gives the same 65.6 pF,
+so the 886 pF stays at 13.5 times the switched capacitance. The decap goes
+into the sites left after the clock tree and global-route repair, before
+detailed routing, so that the router keeps its spacing to the decap's Metal1.
+Run 22 placed 27,690 cells, with 19.7 uW of typical leakage, and run 38
+placed 27,721.
 
 Timing budget
 -------------
 
-A stage has 8.51 - 0.26 = 8.25 ns before setup and derate at the slow corner.
-The SRAM read stage is the tightest: about 6.8 ns of clock-to-output with 5 %
-derate and 0.34 ns of capture setup leave about 1.0 ns, so the capture flops
-sit at the pins and nothing else is in that stage. The multiplier tree, the
-40-bit add and the rounding each fit in one stage. APB inputs arrive 9 ns into
-the 20 ns period and APB outputs leave from registers. Wave, gate and probe
-outputs leave from registers, and the wave data and gate inputs are captured
-in registers at the macro edge. The two handshake inputs, ``wave_in_valid`` and
-``wave_out_ready``, act in the cycle they arrive (the inbound accept in the
-ring and the output buffer's free flag), so their paths are longer than a
-plain capture.
+Release 1.4 runs ``clk`` at 7.69 ns (130 MHz). With 0.26 ns of setup
+uncertainty a stage has 7.69 - 0.26 = 7.43 ns at slow, before the capture
+setup and with 5 % early and late derates on cells and nets. Hold has
+0.05 ns of uncertainty. The port budgets of the specification are absolute
+and do not shrink with the clock. Release 1.4's layout has not been built
+yet, so the figures below come from run 40, which timed release 1.3's routed
+layout (run 38) at 7.69 ns, and from release 1.3's layout runs 37 to 39.
+
+The same layout is also signed off at 8.51 ns (117.5 MHz) in a second
+sign-off configuration, for a top that keeps release 1.3's rate. There every
+bound that follows the compute period, the APB crossing's included, is
+8.51 ns, and the port budgets stay as they are.
+
+The SRAM read stage is the tightest. The SRAM's clock-to-output at slow is
+about 6.86 ns with derates and the capture flop's setup about 0.33 ns, so
+7.43 - 6.86 - 0.33 = 0.24 ns remain to cover any lag of the SRAM clock pin
+behind its capture flops. Release 1.3 balanced the SRAM pins with the flops,
+and on the worst read path they came late:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst read path, run 40 (``u_ring.u_sram`` ``A_DOUT[6]`` to ``u_ring.g_wave[0].wave_q[6]``)
+     - ns
+   * - Period less setup uncertainty
+     - 7.430
+   * - SRAM clock pin at 2.013 ns, capture flop at 1.739 ns
+     - -0.274
+   * - Common-path pessimism removed
+     - +0.071
+   * - Clock-to-output and wire
+     - -6.866
+   * - Capture setup
+     - -0.329
+   * - Slack, as reported (rows rounded)
+     - +0.031
+
+All 328 read endpoints were within 1 ns of failing. Release 1.4 clocks each
+SRAM pin 0.2 to 0.31 ns ahead of the latest register head, which puts it
+0.09 to 0.31 ns ahead of its capture flops' head at placement (see Clock
+tree). The read stage then gets the 0.24 ns plus that lead, where release 1.3
+had the 0.24 ns less a lag. The lead also moves the SRAM's input edge:
+
+- SRAM input setup loses the lead. It had 4.5 ns of margin at 7.69 ns in
+  run 40.
+- SRAM input hold at fast gains the lead, because the SRAM captures its
+  inputs earlier. At fast the lead shrinks roughly as the insertion delay
+  does (0.855 against 2.106 ns at slow in run 38), to an estimated 0.08 to
+  0.13 ns. Release 1.3 held the SRAM inputs by +0.068 ns at fast (run 39),
+  with 7 inputs within 0.1 ns.
+- The skew over flops and SRAM pins grows by up to the lead beyond the
+  registers' own spread and must stay within 0.6 ns (see Clock tree).
+
+The stall register drives every pipeline register enable and clock-gate
+enable, and both must settle in the cycle after it. The gate enable is the
+tighter of the two. The latch-based gate ``sg13g2_slgcp_1`` sets up ``GATE``
+against its own clock pin, which lies above the root, group and leaf buffers
+and the pads of its registers, so the gate is clocked well before the stall
+register. The pads move the registers later, the stall register among them,
+while the gate clock pins stay where the trunk reaches them, so the enable
+path loses the pad delay. At global route the pads took the worst enable from
++0.710 to +0.506 ns at 8.51 ns (run 37). At 7.69 ns the worst of
+the 81 stall enables in run 40 runs from ``u_sequencer.stall_q`` to a gate of
+``u_coef_store.g_issue``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stall to ``u_coef_store.g_issue[3]`` gate, run 40
+     - ns
+   * - Period less setup uncertainty
+     - 7.430
+   * - Stall register at 1.939 ns, gate clock pin at 1.002 ns
+     - -0.937
+   * - Common-path pessimism removed
+     - +0.033
+   * - Gate setup at ``GATE``
+     - -0.142
+   * - Register, buffers and wire (3.724 ns of cells, 0.112 ns of wire)
+     - -3.836
+   * - Slack
+     - +2.548
+
+None of the 81 stall enables had less than 1 ns. The SRAM heads of release
+1.4 add no pad to a register head, so this budget changes only with the
+period.
+
+Port delays count from the mean clock arrival at the registers. An input
+captured in a register therefore has the period less its budget and the
+setup uncertainty, less the capture setup and the capture flop's offset from
+the mean arrival. An output leaving a register has the same, less the launch
+flop's offset, its clock-to-output and the wire to the pin. The wave data and
+gate inputs are captured in registers at the macro edge, and every output
+leaves from a register. APB inputs arrive 9 ns into the 20 ns period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Left at 7.69 ns
+     - Worst, run 40
+   * - ``wave_*`` in
+     - 4.3 ns
+     - 3.13 ns
+     - -0.570 ns (``wave_in_valid``)
+   * - ``wave_*`` out
+     - 4.3 ns
+     - 3.13 ns
+     - +1.557 ns
+   * - ``gate_*`` in
+     - 3.4 ns
+     - 4.03 ns
+     - +2.321 ns
+   * - ``probe_*`` out
+     - 3.8 ns
+     - 3.63 ns
+     - +2.450 ns
+   * - ``apb_*`` in, out (``apb_clk``, 20 ns)
+     - 9 ns
+     - 10.74 ns
+     - +8.815 ns in, +9.987 ns out
+
+The two handshake inputs, ``wave_in_valid`` and ``wave_out_ready``, act in
+the cycle they arrive, in the ring's inbound accept and in the output
+buffer's free flag, so their paths are longer than a plain capture. In run
+40 ``wave_in_valid`` reached ``u_ring.accept_lead_q[9]`` through two buffers
+and 22 cells that increment and compare the accept count, after the wire
+from the east edge (see Floorplan). The capture flop was clocked 0.277 ns
+before the mean arrival and its setup took 0.347 ns, which left
+3.13 - 0.277 - 0.347 = 2.506 ns, and the path took 3.076 ns. Release 1.4
+computes both outcomes of the cycle's accept count from registers, one with
+the beat taken and one without, so that ``wave_in_valid`` only selects
+between them (``rtl/hss_ring.sv``). ``wave_out_ready`` reached the output
+buffer's clock gate with +0.284 ns in the same run. As a gate enable it loses
+the gate's early clock in the same way as the stall.
+
+The APB request and response cross through synchronizers with their data
+held until acknowledged, so each crossing path is bounded to one compute
+period (7.69 ns) by ``set_max_delay -ignore_clock_latency``. The flow repairs
+these paths to 0.4 ns inside the bound, because they read up to 0.36 ns
+kinder at global route than at sign-off on run 10's layout. In run 40,
+11 endpoints failed the bound:
+
+- Three gates of the held-input registers, the worst at -0.266 ns from
+  ``u_apb_cdc.access_address[3]`` to the gate of ``u_regs.g_hold[9]``. The
+  path had 7.65 ns of cells. The read-view mux (about 2.0 ns) and the
+  zero-delay compare with the error decode (1.2 ns) come before every
+  register write enable, and 1.2 ns of wire buffers carry the enable to the
+  gate at x = 1281 um.
+- Eight bits of ``u_regs.raise_limit``, the worst at -0.043 ns, through a
+  chain of four compares that finds the largest enabled delay.
+
+Release 1.4 judges a zero delay on the ``LINE_END`` register that the index
+selects, merged with the write data, instead of on the whole read view, and
+takes the largest delay as a tree of two levels (``rtl/hss_regs.sv``). The
+one-period bound is kept and no path is widened.
+
+Between registers the worst path of run 40 ran from ``u_ring.read_step_q``
+to ``u_ring.write_lead_q`` through 6.32 ns of cells and held +0.544 ns. Six
+endpoints lay within 1 ns, and all six paths start in ``u_ring`` or
+``u_sequencer``. Release 1.4 does not target them, and the flow now
+synthesizes and repairs against 7.69 ns, so its repair has to hold them.

@@ -1,7 +1,7 @@
 # DECOUPLING CAPACITANCE
 # Decap goes in after global routing, so that the detailed router sees its Metal1 and keeps its spacing. The
-# target is ten times the 88.6 pF switched per cycle at 15 mW, 1.2 V and 8.51 ns (release 1.1's estimate). The
-# charge switched per cycle does not change with the clock rate, since the power rises with it (plan, Power), so
+# target is ten times the 88.6 pF switched per cycle at 15 mW, 1.2 V and 8.51 ns (the first sizing). The
+# charge switched per cycle does not change with the clock rate, since the power rises with it (plan, Power grid), so
 # release 1.4 at 7.69 ns keeps the figure. Cell values are in pF, each
 # cell's capacitance at 1.2 V and 25 C in ngspice with the kit's typical models on its netlist.
 set target_pf 886

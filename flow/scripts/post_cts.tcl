@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
 # gate sit on its gated side, so they switch only when it is enabled.
 #
 # An SRAM's read data is captured by registers of the same clock, and its access time (6.86 ns at slow) took all
-# but 0.03 ns of the 7.69 ns period when its clock pin came 0.49 ns after theirs (release 1.3 retimed, run 40).
+# but 0.03 ns of the 7.69 ns period when its clock pin came 0.27 ns after theirs (release 1.3 retimed, run 40).
 # An SRAM's own head is therefore padded against the latest register head less a lead, so that the SRAM is
 # clocked between `sram_lead` and `sram_lead` plus one pad before the registers. The SRAM inputs lose that lead
 # from 4.5 ns of setup margin and gain it at hold. The registers' heads are judged among themselves.
