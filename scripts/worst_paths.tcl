@@ -193,13 +193,16 @@ proc path_text {end} {
   sta::redirect_string_end
 }
 
-# The largest steps of a path's data part, each a cell's delay with the wire into it, read from its report, and
-# the cells that take the most delay together, such as a chain of buffers.
+# The largest steps of a path's data part, each a cell's own delay at its output pin, read from its report, and
+# the cells that take the most delay together, such as a chain of buffers. The report lists input pins too, whose
+# steps are wire delays, and those are left to path_parts.
 proc stages {text} {
   set steps {}
   set by_cell {}
   foreach line [split [regsub {data arrival time.*} $text {}] \n] {
     if {[regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+[v^]\s+(\S+)\s+\((\S+)\)} $line -> step name cell] && $step > 0} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] && [get_property $pin direction] eq "input"} continue
       lappend steps [list $step "$name ($cell)"]
       dict incr cell_count $cell
       dict set by_cell $cell [expr {[dict exists $by_cell $cell] ? [dict get $by_cell $cell] + $step : $step}]

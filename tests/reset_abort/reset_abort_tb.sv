@@ -1,3 +1,4 @@
+// Directed testbench of APB accesses aborted by a compute reset.
 module reset_abort_tb;
 
   // REGISTERS
