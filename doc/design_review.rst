@@ -17,7 +17,11 @@ the first layout of the change C-9, and a directed check of the cycles around
 a change C-10. Release 1.3's clock tree was reviewed the same way: a
 reviewer with only the requirements, the plan's clocking, scan and spare
 sections and the change worked cases through release 1.3's own databases and
-found T-1 to T-5. No requirement was eased for any of them.
+found T-1 to T-5. The 130 MHz grade of release 1.4 was reviewed the same
+way: a reviewer with the requirements, the plan's pipeline, clocking,
+floorplan and timing budget sections, the change and the retime study worked
+cases through the first 1.4 layout and found G-1 to G-6. No requirement was
+eased for any of them.
 
 .. list-table::
    :header-rows: 1
@@ -375,4 +379,60 @@ for them.
      - Runs 36 to 38 give release 1.3's own figures, and the study record
        says which placement it used.
      - Run records 36 to 38
-
+   * - G-1
+     - The plan bounded an SRAM's lead over the latest register head at
+       0.31 ns, since its pads are counted on placement parasitics. On the
+       routed first 1.4 layout (run 41) the SRAMs lead by 0.29 to 0.47 ns at
+       slow (``u_sram_w0_d1`` at 1.626 ns against ``u_ring.g_wave[2]``'s gate
+       at 2.099 ns), and the skew over flops and SRAM pins is 0.476 ns,
+       0.124 ns inside the limit.
+     - Minor
+     - The plan gives the routed leads and the skew. Trimming the SRAM pads
+       after global route is not built, and the clock report at slow and
+       fast holds the skew limit on every layout.
+     - ``make clock-report`` (run 41)
+   * - G-2
+     - The plan said that ``wave_in_valid`` only selects between the two
+       counts. It also enables the ring's two entry clock gates, whose clock
+       pins sit about 1.0 ns before the mean arrival that the port budget
+       counts from, and those gates are now the worst ``wave_*`` input.
+     - Minor
+     - The plan's timing budget names the entry gate enables. No logic
+       change is needed.
+     - ``make worst-paths`` class ``wave_* in`` (run 41)
+   * - G-3
+     - The plan said that the stall budget changes only with the period. On
+       the first 1.4 layout the stall register to the ``g_issue[3]`` gate
+       held +1.495 ns at global route where release 1.3 held +2.198 ns at the
+       same period, because its data part grew from 3.84 to 4.82 ns of added
+       wire buffers.
+     - Minor
+     - The plan gives the routed figure of the 1.4 layout.
+     - ``make worst-paths`` class ``stall register to clock-gate enables``
+   * - G-4
+     - The plan estimated the lead's gain at the SRAM inputs' hold at fast as
+       0.08 to 0.13 ns. Routed, the SRAM pins lead their earliest input
+       registers by 0.04 to 0.06 ns at fast, and the worst SRAM input hold is
+       +0.070 ns, no better than release 1.3's +0.068 ns.
+     - Minor
+     - The plan quotes the lead over the input registers, and hold repair
+       keeps its delay cells.
+     - ``make worst-paths`` class ``SRAM inputs`` at fast (run 41)
+   * - G-5
+     - With input pins listed, the worst-path report counted each cell's
+       wire step as a second step of that cell. Run 40's APB path read
+       ``sg13g2_buf_2 1.967 in 17`` where the path has 9 such buffers
+       (1.920 ns).
+     - Minor
+     - Largest steps and the sums by cell read output pins only, and wire
+       delay stays in the data part's split (commit f5ce902).
+     - Run 40's APB path reads ``sg13g2_buf_2 1.920 in 9``
+   * - G-6
+     - The tree judge stopped at typical on the first 1.4 layout with
+       ``FLW-0973`` (the workload runs ``clk`` at 2.35e+08 toggles a second,
+       the clock at 2.601e+08), because release 1.3's activity was taken at
+       117.5 MHz.
+     - Minor
+     - The judge's refusal is right. The 1.4 tree is judged with the
+       activity of its own sign-off at 7.69 ns (run 41).
+     - ``make judge-tree`` with run 41's activity

@@ -240,8 +240,7 @@ proc path_parts {text} {
       set wire [expr {$wire + $step}]
     }
     set instance [get_full_name [$pin instance]]
-    set unit [lindex [split $instance .] 0]
-    if {![string match u_* $unit]} {
+    if {![regexp {(?:^|[./])(u_[^./]+)} $instance -> unit]} {
       set unit top
     }
     if {[lindex $units end] ne $unit} {
