@@ -273,16 +273,21 @@ and padded the free branches with full-rate delay buffers (runs 34 and 35).
   pads and 0.1 mW (run 37).
 - An SRAM head is padded between itself and its pin to the latest register
   head less 0.2 ns. Because only whole pads are added, the SRAM pin ends 0.2
-  to 0.31 ns ahead of the latest register head. The register heads end
-  within one pad below the latest, so an SRAM leads the head of its capture
-  flops by 0.09 to 0.31 ns at placement. The SRAM heads are on the free
-  clock, and their pads switch in every cycle.
+  to 0.31 ns ahead of the latest register head at placement. The register
+  heads end within one pad below the latest, so an SRAM leads the head of its
+  capture flops by 0.09 to 0.31 ns there. Routing moves it further: on the
+  first 1.4 layout the SRAMs led the latest register head by 0.29 to 0.47 ns
+  and their capture flops by 0.19 to 0.29 ns at slow (run 41). The SRAM
+  heads are on the free clock, and their pads switch in every cycle.
 - Skew is counted over flops and SRAM pins together, and an SRAM pin adds
   to it only where it falls below the earliest register. The skew is then
   the larger of the registers' spread (0.294 ns at slow in run 38) and the
   lead plus the distance of the latest register pin above the latest head's
   mean arrival. With the full 0.31 ns of lead, that distance must stay
-  within 0.29 ns. For this reason the lead is not raised to help hold.
+  within 0.29 ns. For this reason the lead is not raised to help hold. The
+  routed lead of up to 0.47 ns gave 0.476 ns of skew at slow and 0.196 ns at
+  fast on the first 1.4 layout, with the earliest pin an SRAM's (run 41), so
+  the clock report on each layout, not this estimate, holds the limit.
 - The clock nets keep the default rule and the router's layers. A
   non-default rule stops repair after the tree (ODB-0445), and Metal2 to
   Metal5 differ little in capacitance.
@@ -491,9 +496,9 @@ Release 1.4 runs ``clk`` at 7.69 ns (130 MHz). With 0.26 ns of setup
 uncertainty a stage has 7.69 - 0.26 = 7.43 ns at slow, before the capture
 setup and with 5 % early and late derates on cells and nets. Hold has
 0.05 ns of uncertainty. The port budgets of the specification are absolute
-and do not shrink with the clock. Release 1.4's layout has not been built
-yet, so the figures below come from run 40, which timed release 1.3's routed
-layout (run 38) at 7.69 ns, and from release 1.3's layout runs 37 to 39.
+and do not shrink with the clock. The budgets below were derived from run 40,
+which timed release 1.3's routed layout (run 38) at 7.69 ns, and the
+results of the first 1.4 layout (run 41) follow them.
 
 The same layout is also signed off at 8.51 ns (117.5 MHz) in a second
 sign-off configuration, for a top that keeps release 1.3's rate. There every
@@ -532,11 +537,11 @@ had the 0.24 ns less a lag. The lead also moves the SRAM's input edge:
 
 - SRAM input setup loses the lead. It had 4.5 ns of margin at 7.69 ns in
   run 40.
-- SRAM input hold at fast gains the lead, because the SRAM captures its
-  inputs earlier. At fast the lead shrinks roughly as the insertion delay
-  does (0.855 against 2.106 ns at slow in run 38), to an estimated 0.08 to
-  0.13 ns. Release 1.3 held the SRAM inputs by +0.068 ns at fast (run 39),
-  with 7 inputs within 0.1 ns.
+- SRAM input hold at fast gains the lead over the registers that launch
+  the inputs, because the SRAM captures them earlier. Routed, that lead was
+  only 0.04 to 0.06 ns at fast, and the worst SRAM input hold was
+  +0.070 ns (run 41), no better than release 1.3's +0.068 ns (run 39). Hold
+  repair keeps its delay cells on these inputs.
 - The skew over flops and SRAM pins grows by up to the lead beyond the
   registers' own spread and must stay within 0.6 ns (see Clock tree).
 
@@ -570,9 +575,11 @@ the 81 stall enables in run 40 runs from ``u_sequencer.stall_q`` to a gate of
    * - Slack
      - +2.548
 
-None of the 81 stall enables had less than 1 ns. The SRAM heads of release
-1.4 add no pad to a register head, so this budget changes only with the
-period.
+None of the 81 stall enables had less than 1 ns. On the first 1.4 layout
+the same path held +1.714 ns at sign-off (run 41), because placement added
+wire buffers and its data part grew by about 1 ns at global route. The
+budget therefore depends on the layout as well as the period, and it is
+read again on each one.
 
 Port delays count from the mean clock arrival at the registers. An input
 captured in a register therefore has the period less its budget and the
@@ -620,7 +627,10 @@ before the mean arrival and its setup took 0.347 ns, which left
 3.13 - 0.277 - 0.347 = 2.506 ns, and the path took 3.076 ns. Release 1.4
 computes both outcomes of the cycle's accept count from registers, one with
 the beat taken and one without, so that ``wave_in_valid`` only selects
-between them (``rtl/hss_ring.sv``). ``wave_out_ready`` reached the output
+between them (``rtl/hss_ring.sv``). The port also enables the ring's two
+entry clock gates, whose clock pins sit about 1.0 ns before the mean
+arrival, and on the first 1.4 layout the entry gate of ``u_ring.g_entry[0]``
+is the worst ``wave_*`` input at +0.817 ns (run 41). ``wave_out_ready`` reached the output
 buffer's clock gate with +0.284 ns in the same run. As a gate enable it loses
 the gate's early clock in the same way as the stall.
 
@@ -650,3 +660,38 @@ to ``u_ring.write_lead_q`` through 6.32 ns of cells and held +0.544 ns. Six
 endpoints lay within 1 ns, and all six paths start in ``u_ring`` or
 ``u_sequencer``. Release 1.4 does not target them, and the flow now
 synthesizes and repairs against 7.69 ns, so its repair has to hold them.
+
+The first 1.4 layout (run 41) met every class at slow with the changes
+above. Figures are sign-off's worst slacks at 7.69 ns, read by ``make
+worst-paths`` one session a corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class at slow
+     - Run 40 (release 1.3)
+     - Run 41 (release 1.4)
+   * - ``wave_*`` in
+     - -0.570 ns
+     - +0.817 ns
+   * - ``apb_clk`` to ``clk``
+     - -0.266 ns
+     - +0.436 ns
+   * - SRAM read to capture
+     - +0.031 ns
+     - +0.360 ns
+   * - ``clk`` register to register
+     - +0.544 ns
+     - +0.344 ns
+   * - Stall register to clock-gate enables
+     - +2.548 ns
+     - +1.714 ns
+   * - SRAM inputs
+     - +4.522 ns
+     - +3.899 ns
+
+The worst register path of run 41 runs from ``u_sequencer.element_column``
+to a lane's element register through seven ``sg13g2_buf_1`` on the way to
+the lanes (6.38 ns of cells). The worst crossing path is now a data input of
+a held-input register through the read view (+0.436 ns), no longer a write
+enable.
