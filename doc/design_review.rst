@@ -382,10 +382,11 @@ for them.
    * - G-1
      - The plan bounded an SRAM's lead over the latest register head at
        0.31 ns, since its pads are counted on placement parasitics. On the
-       routed first 1.4 layout (run 41) the SRAMs lead by 0.29 to 0.47 ns at
-       slow (``u_sram_w0_d1`` at 1.626 ns against ``u_ring.g_wave[2]``'s gate
-       at 2.099 ns), and the skew over flops and SRAM pins is 0.476 ns,
-       0.124 ns inside the limit.
+       routed first 1.4 layout (run 41) the earliest SRAM pin
+       (``u_sram_w0_d1``, 1.626 ns) leads the latest register pin (2.102 ns)
+       by 0.476 ns at slow, which is the skew over flops and SRAM pins,
+       0.124 ns inside the limit. The worst read path's SRAM leads its own
+       capture flops by only 0.01 ns at sign-off.
      - Minor
      - The plan gives the routed leads and the skew. Trimming the SRAM pads
        after global route is not built, and the clock report at slow and

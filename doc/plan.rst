@@ -275,9 +275,11 @@ and padded the free branches with full-rate delay buffers (runs 34 and 35).
   head less 0.2 ns. Because only whole pads are added, the SRAM pin ends 0.2
   to 0.31 ns ahead of the latest register head at placement. The register
   heads end within one pad below the latest, so an SRAM leads the head of its
-  capture flops by 0.09 to 0.31 ns there. Routing moves it further: on the
-  first 1.4 layout the SRAMs led the latest register head by 0.29 to 0.47 ns
-  and their capture flops by 0.19 to 0.29 ns at slow (run 41). The SRAM
+  capture flops by 0.09 to 0.31 ns there. Routing changes both ends: on the
+  first 1.4 layout the earliest SRAM pin came at 1.626 ns and the latest
+  register pin at 2.102 ns at slow (clock report, run 41), while the worst
+  read path at sign-off had its SRAM clocked at 1.813 ns and its capture flop
+  at 1.822 ns, a lead of only 0.01 ns over its own capture flops. The SRAM
   heads are on the free clock, and their pads switch in every cycle.
 - Skew is counted over flops and SRAM pins together, and an SRAM pin adds
   to it only where it falls below the earliest register. The skew is then
@@ -285,7 +287,7 @@ and padded the free branches with full-rate delay buffers (runs 34 and 35).
   lead plus the distance of the latest register pin above the latest head's
   mean arrival. With the full 0.31 ns of lead, that distance must stay
   within 0.29 ns. For this reason the lead is not raised to help hold. The
-  routed lead of up to 0.47 ns gave 0.476 ns of skew at slow and 0.196 ns at
+  routed SRAM pins gave 0.476 ns of skew at slow and 0.196 ns at
   fast on the first 1.4 layout, with the earliest pin an SRAM's (run 41), so
   the clock report on each layout, not this estimate, holds the limit.
 - The clock nets keep the default rule and the router's layers. A
@@ -690,7 +692,11 @@ worst-paths`` one session a corner:
      - +4.522 ns
      - +3.899 ns
 
-The worst register path of run 41 runs from ``u_sequencer.element_column``
+The read stage gained 0.33 ns, although the worst read path's SRAM
+(``u_coef_store.u_sram_w0_d0``) led its capture flops by only 0.01 ns at
+sign-off, against a lag of 0.27 ns at the ring SRAM in run 40. Trimming each
+SRAM's pads against its own capture flops, rather than against the latest
+register head, is not built. The worst register path of run 41 runs from ``u_sequencer.element_column``
 to a lane's element register through seven ``sg13g2_buf_1`` on the way to
 the lanes (6.38 ns of cells). The worst crossing path is now a data input of
 a held-input register through the read view (+0.436 ns), no longer a write
