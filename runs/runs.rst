@@ -414,3 +414,13 @@ Runs
      - 0
      - 0
      - 609,232 cell area
+   * - 41 first release 1.4 layout, signed off at 7.69 and 8.51 ns
+     - 2026-12-25
+     - 2371a6e (working build, variant t1)
+     - SIGNOFF PASS at both rates (32 checks each), goals 8 of 8 at 7.69 ns
+     - +0.344 (slow, sign-off, 7.69 ns)
+     - 0.00
+     - +0.070 (fast, sign-off)
+     - 0
+     - 0
+     - 610,350 cell area

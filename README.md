@@ -6,102 +6,115 @@ vector of states, incident line waves and held inputs by a 16 x 16 matrix
 chosen from 32 coefficient sets by the switch state, rounds the sums to 18
 bits and sends them on as next states, outgoing waves and probe samples.
 Eight MAC lanes share a 128-bit coefficient word every cycle, so a step takes
-39 cycles of the 117.5 MHz compute clock. Coefficients and thresholds arrive
-over APB4, waves over a valid/ready stream each way, and gate signals with a
-strobe. The macro holds five 512x64 SRAMs and about 31,000 synthesized cells.
+39 cycles of the compute clock: 300 ns at release 1.4's 130 MHz (7.69 ns).
+Coefficients and thresholds arrive over APB4, waves over a valid/ready stream
+each way, and gate signals with a strobe. The macro holds five 512x64 SRAMs
+and about 31,000 synthesized cells.
 
-![Routed layout of release 1.3](runs/38-release-1.3-layout.png)
+![Routed layout of release 1.4](runs/41-release-1.4-layout.png)
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is a new layout of release 1.2's function with the clock
-network's power cut from 7.96 to 3.05 mW and the workload's power from 16.04
-to 11.10 mW, on the same outline, pins and pin order. The LEF abstract is
-byte for byte release 1.2's. `make release` from a clean checkout of
-commit dfee4b1 rebuilt run 38's layout (database, DEF and netlist byte for
-byte, GDS of the same content), gave `SIGNOFF PASS`
-with 33 checks, the power goals among them, passed every project check
-and then the release bars (run 39). Later commits change documents and run
-records only.
+Release 1.4 is a 130 MHz speed grade of release 1.3: the same function,
+outline, pins and pin order, placed and routed again and closed at 7.69 ns,
+so that a step takes 39 x 7.69 = 299.91 ns where release 1.3 took 332 ns.
+The same layout is also signed off at release 1.3's 8.51 ns, for a top that
+keeps 117.5 MHz. The port budgets are unchanged. The first 1.4 layout gave
+`SIGNOFF PASS` at both rates, 32 checks each with the goals of 1.4 met (run
+41), and a clean clone of the same sources built it byte for byte.
 
-- Release 1.2's RTL, bench, model and design file are the sources now, and
-  the test cases are generated again from that model. The bench and cases
-  equal the locked ones (run 33).
-- A script splits sign-off's power by kind and by unit (`make
-  power-breakdown`). On release 1.2 it showed that every clock cell was an
-  `sg13g2_buf_16` and that 73 % of the clock network's power was in 277
-  cells that no gate stops, 82 of them delay buffers (run 34).
-- The project builds the clock tree below each gate itself (plan, Clock
-  tree): four cells from each head to every clock pin, each buffer the
-  smallest that keeps 80 ps of slew, the gates at their sinks, and a
-  `buf_8` trunk from the tree builder without delay buffers or dummy loads
-  (run 35). Early heads get `sg13g2_buf_1` pads on their gated side, which
-  took the skew at global route from 0.598 to 0.298 ns (runs 36 and 37).
-- The layout comes from the flow alone. SRAM inputs on long wires are
-  buffered at global route, and every clock pin is driven by a leaf buffer
-  within 250 um, the two causes of release 1.1's rerouting ECO.
-- Every script that reads a SPEF stops on a driver whose parasitics were
-  read only in part, after run 36's local nets, named like their buffers,
-  lost their wiring with warnings only.
+- Release 1.3's routed layout was timed at 7.69 ns first (`make retime`, run
+  40). It failed in two classes: `wave_in_valid` by 0.570 ns (6 endpoints),
+  where 22 cells of count logic followed the port, and the APB crossing by
+  0.266 ns (11 endpoints), where every register write enable waited on the
+  read view. The SRAM read stage passed by 0.031 ns, with the ring SRAM
+  clocked 0.27 ns after its capture flops.
+- The ring counts both outcomes of a beat from registers, so that
+  `wave_in_valid` only selects. The register block judges a zero delay on
+  the selected `LINE_END` register and takes the largest enabled delay as a
+  two-level tree. Both modules are proved sequentially equivalent to
+  release 1.3's (`make equiv`), and the locked bench passes at both rates
+  with 39 step cycles.
+- Each SRAM clock pin has a head of its own, padded to the latest register
+  head less 0.2 ns, so that the SRAMs are clocked ahead of the registers
+  that capture their data (plan, Clocking and reset).
+- The compute clock is 7.69 ns in `constraints/func.sdc` (`CLK_PERIOD_NS`
+  selects 8.51 ns for the second configuration), in the flow's constraints,
+  synthesis and `design.json`. Decap stays at 886 pF (plan, Power grid).
+- The LEF abstract now obstructs the whole outline on every layer that the
+  macro uses. Release 1.3's left a 10.71 um strip along the south edge open
+  to a top router, and the views check now fails on such an abstract.
+- At 7.69 ns sign-off's mutant run leaves mutant 28 (the crossing's
+  acknowledge without reset) alive, which the locked bench caught at
+  8.51 ns. A directed check of APB accesses aborted by a compute reset
+  (`make reset-abort`) kills it at both rates.
 
 Power on the workload at the typical corner, sign-off's figures, with the
-split by kind from `make power-breakdown` (release 1.2 from run 34, release
-1.3 from run 38):
+split by kind from `make power-breakdown` (release 1.3 from run 38, release
+1.4 from run 41):
 
-| Kind | Release 1.2 | Release 1.3 |
-|---|---|---|
-| Clock buffers (tree, delay, dummy loads, others) | 7.70 mW (1,837 cells) | 2.80 mW (1,333 cells) |
-| Clock gates | 0.26 mW | 0.24 mW |
-| Clock network, sign-off's group | 7.96 mW | 3.05 mW |
-| Flops | 3.20 mW | 3.19 mW |
-| Combinational | 1.36 mW | 1.35 mW |
-| SRAMs | 3.50 mW | 3.50 mW |
-| Ties, diodes, decap and fill | 0.02 mW | 0.02 mW |
-| Total, one instance | 16.04 mW | 11.10 mW |
-| Total, four instances | 64.16 mW | 44.42 mW |
+| Kind | 1.3 at 117.5 MHz | 1.4 at 117.5 MHz | 1.4 at 130 MHz |
+|---|---|---|---|
+| Clock buffers | 2.80 mW (1,333 cells) | 3.03 mW (1,405 cells) | 3.32 mW |
+| Clock gates | 0.24 mW | 0.24 mW | 0.27 mW |
+| Clock network, sign-off's group | 3.05 mW | 3.28 mW | 3.58 mW |
+| Flops | 3.19 mW | 3.19 mW | 3.43 mW |
+| Combinational | 1.35 mW | 1.34 mW | 1.43 mW |
+| SRAMs | 3.50 mW | 3.50 mW | 3.65 mW |
+| Ties, diodes, decap and fill | 0.02 mW | 0.02 mW | 0.02 mW |
+| Total, one instance | 11.10 mW | 11.33 mW | 12.11 mW |
+| Total, four instances | 44.42 mW | 45.30 mW | 48.45 mW |
 
-## Rebuilding releases 1.0 to 1.2
+The SRAM heads and 40 more pads add 72 clock cells and 0.23 mW at the same
+rate.
 
-Main builds release 1.3 only. Releases 1.1 and 1.2 are rebuilt from commit
-86cd762 in a clean clone with `make signoff` and then `make release`, as run
-32 did, and release 1.0 from commit 2f3f8f1 the same way (run 19). The lock
-check at those commits compares the bench in their `tb/` with today's locked
-bench, which is release 1.2's, so it fails there (at 86cd762, 8 of 80 locked
-files differ or are missing). The other checks at those commits do not read
-the lock. Release 1.2 is release 1.1's layout with a metal-only ECO (run 29)
-and release 1.1 release 1.0's outline and pins with a new layout (run 26).
+## Rebuilding releases 1.0 to 1.3
+
+Main builds release 1.4 only. Release 1.3 is rebuilt from commit cb6077e in
+a clean clone with `make release`, which reproduced run 38's layout in run
+39; its bench and cases equal today's locked ones, so its lock check passes.
+Releases 1.1 and 1.2 are rebuilt from commit 86cd762 in a clean clone with
+`make signoff` and then `make release`, as run 32 did, and release 1.0 from
+commit 2f3f8f1 the same way (run 19). The lock check at those commits
+compares the bench in their `tb/` with today's locked bench, which is
+release 1.2's, so it fails there (at 86cd762, 8 of 80 locked files differ or
+are missing). The other checks at those commits do not read the lock.
+Release 1.2 is release 1.1's layout with a metal-only ECO (run 29), release
+1.1 release 1.0's outline and pins with a new layout (run 26), and release
+1.3 a new layout of release 1.2's function (run 38).
 
 ## Targets and results
 
-Release 1.2 from runs 29, 30 and 32 (commits bae6f82 and 91653aa), release
-1.3 from runs 38 and 39 (commits f2c13e3 and dfee4b1), unless the row says
-otherwise.
+Release 1.3 from runs 38 and 39 (commits f2c13e3 and dfee4b1), release 1.4
+from run 41 (commit 2371a6e's sources, signed off at both rates), unless the
+row says otherwise.
 
-| Target | Limit | Release 1.2 | Release 1.3 |
+| Target | Limit | Release 1.3 | Release 1.4 |
 |---|---|---|---|
-| Compute clock, setup, `func` | 8.51 ns at slow, typical, fast | +0.316 / +1.702 / +2.512 ns | +0.250 / +1.651 / +2.454 ns |
-| Hold, `func` (slow / typical / fast) | 0.05 ns uncertainty | +0.191 / +0.088 / +0.044 ns | +0.227 / +0.124 / +0.068 ns |
-| Scan shift, `shift` at 40 ns |  | setup +24.11 ns (slow), hold +0.044 ns (fast) | setup +23.95 ns (slow), hold +0.074 ns (fast) |
-| APB crossing (`make worst-paths`) | 8.51 ns bound | +0.594 ns | +0.554 ns |
-| Port budgets (`make worst-paths`) | wave 4.3, gate 3.4, probe 3.8, APB 9 ns | worst +0.316 ns (`wave_in_valid`) | worst +0.250 ns (`wave_*` in) |
+| Compute clock, setup, `func` (slow / typical / fast) | 7.69 ns (1.4), 8.51 ns (1.3) | +0.250 / +1.651 / +2.454 ns at 8.51 ns | +0.344 / +1.722 / +2.220 ns at 7.69 ns; +1.164 / +2.542 / +3.040 ns at 8.51 ns |
+| Hold, `func` (slow / typical / fast) | 0.05 ns uncertainty | +0.227 / +0.124 / +0.068 ns | +0.272 / +0.157 / +0.070 ns |
+| Scan shift, `shift` at 40 ns |  | setup +23.95 ns (slow), hold +0.074 ns (fast) | setup +24.67 ns (slow), hold +0.081 ns (fast) |
+| Step time (`bench_step_cycles * period_ns`) | at most 300 ns (1.4) | 332 ns | 299.91 ns |
+| APB crossing (`make worst-paths`) | one compute period | +0.554 ns at 8.51 ns | +0.436 ns at 7.69 ns, +1.256 ns at 8.51 ns |
+| Port budgets (`make worst-paths`) | wave 4.3, gate 3.4, probe 3.8, APB 9 ns | worst +0.250 ns (`wave_*` in) | worst +0.817 ns at 7.69 ns (`wave_*` in), +1.637 ns at 8.51 ns |
 | Step loop (step cycles minus 256 / lanes), bench `workload` | at most 11 | 7 (`step_cycles` 39) | 7 (`step_cycles` 39) |
 | Lanes, bench `workload` | at least 4 | 8 | 8 |
-| Insertion delay, every flop and SRAM clock pin (`make clock-report`) | at most 2.7 ns | 2.379 ns slow, 1.100 ns fast | 2.106 ns slow, 0.855 ns fast |
-| Clock skew, same pins | at most 0.6 ns | 0.494 ns slow, 0.283 ns fast | 0.294 ns slow, 0.143 ns fast |
-| Clock pin slew, typical | at most 150 ps | 90.8 ps | 83.6 ps |
-| Clock network power, workload, typical | at most 4.0 mW (release 1.3) | 7.96 mW | 3.05 mW |
-| Power, workload, typical | at most 12.5 mW (release 1.3) | 16.04 mW | 11.10 mW |
-| Static IR drop, fed at the chip grid's crossings | 3 % per rail | 0.066 % (0.80 mV) | 0.046 % (0.56 mV) |
-| Outline, pins, pin order | die area 2,479,305 um2; equal to the release before | equal to 1.1, base layers too (`[frozen]`) | equal to 1.2 (`[frozen]`), LEF byte for byte 1.2's |
-| Starting utilization (`scripts/check_targets.tcl`) | 53 % | 53.14 % | 53.14 % |
+| Insertion delay, every flop and SRAM clock pin (`make clock-report`) | at most 2.7 ns | 2.106 ns slow, 0.855 ns fast | 2.102 ns slow, 0.839 ns fast |
+| Clock skew, same pins | at most 0.6 ns | 0.294 ns slow, 0.143 ns fast | 0.476 ns slow, 0.196 ns fast |
+| Clock pin slew, typical | at most 150 ps | 83.6 ps | 81.7 ps |
+| Clock network power, workload, typical | at most 4.0 mW | 3.05 mW | 3.58 mW at 130 MHz, 3.28 mW at 117.5 MHz |
+| Power, workload, typical | at most 13.5 mW at 130 MHz (1.4), 12.5 mW at 117.5 MHz | 11.10 mW | 12.11 mW at 130 MHz, 11.33 mW at 117.5 MHz |
+| Static IR drop, fed at the chip grid's crossings | 3 % per rail | 0.046 % (0.56 mV) | 0.050 % (0.59 mV) at 130 MHz |
+| Outline, pins, pin order | die area 2,479,305 um2; equal to the release before | equal to 1.2 (`[frozen]`) | equal to 1.3 (`[frozen]`), LEF pins byte for byte 1.3's |
+| Starting utilization (`scripts/check_targets.tcl`) | 53 % | 53.14 % | 53.11 % |
 | Aspect ratio | 1.5 | 1.501 | 1.501 |
-| Cells | about 30,000 | 31,309 synthesized, 40,511 placed | 31,309 synthesized, 39,840 placed, 609,232 um2 (1.2: 664,333) |
-| Decap, spares | at least 886 pF and 290 spares | 886.0 pF; 290 spares, 24 in use | 886.0 pF; 290 spares in the same 29 groups (`doc/spares.rst`) |
+| Cells | about 30,000 | 31,309 synthesized, 39,840 placed, 609,232 um2 | 31,284 synthesized, 39,892 placed, 610,350 um2 |
+| Decap, spares | at least 886 pF and 290 spares | 886.0 pF; 290 spares in 29 groups | 886.0 pF; 290 spares in the same 29 groups (`doc/spares.rst`) |
 | DRC (main and extra rules), LVS | clean | clean | clean |
-| Antennas, stricter deck (`make antenna`) | ratio at most 220 | worst 205.5 | worst 202.6 |
-| Coverage | 90 % lines and branches | 100 % / 100 % | 100 % / 100 % (run 33) |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 (run 33) |
-| SRAM production pattern (`make arraytest`, CI) | every reachable bit at 0 and 1 | 100 % of each coefficient SRAM, 56.25 % of the ring SRAM | same (run 33, CI) |
+| Antennas, stricter deck (`make antenna`) | ratio at most 220 | worst 202.6 | see run 42 |
+| Coverage | 90 % lines and branches | 100 % / 100 % | 100 % / 100 % |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 at 7.69 ns; 27 of 30, 19 of 20 at 8.51 ns |
+| SRAM production pattern (`make arraytest`, CI) | every reachable bit at 0 and 1 | 100 % of each coefficient SRAM, 56.25 % of the ring SRAM | same, at 7.69 ns |
 
 The macro is one flat level, so there is no hierarchy whose flat timing the
 project would have to check on top of sign-off's. Run records are in `runs/`,
@@ -117,26 +130,35 @@ with the table in `runs/runs.rst`, and the sign-off figures in
   around a change (`make edges`) leaves out delays changing inside a
   checked window and a start command written while busy, reads `LINE_ERROR`
   only at the end of a trial, and runs one seed under Verilator only.
+- Each SRAM's pads aim at the latest register head less 0.2 ns, not at its
+  own capture flops. On the first 1.4 layout the worst read path's SRAM led
+  its capture flops by only 0.01 ns (the stage holds +0.360 ns), while the
+  earliest SRAM pin set the skew at 0.476 ns at slow, 0.124 ns inside the
+  limit (design review G-1, run 41). Trimming the pads per SRAM after global
+  route is not built.
 - The tree builder clusters no heads, so some trunk buffers drive gates up
-  to 1 mm away (lane 7's gates see 240 ps of clock slew at slow, routed in
-  run 36). No limit fails, since sign-off holds the slew at flop and SRAM
-  pins, but the pads bring every other head up to that late branch (design
-  review T-3). A free group of a few sinks still gets a head of its own
-  (T-4).
-- The pads delay the registers and not their gate's own clock pin, so gate
-  enables lose that delay (the worst fell from +0.710 to +0.506 ns at slow
-  at global route, run 37).
-- The spare flops stay on the free clock (0.26 mW on release 1.2's
-  workload). A spare clock gate with its enable tied low would stop their
-  clock in timing too, since the timer takes tie cells as constants, and
-  leave them unclocked (plan, Spare cells). The coefficient SRAMs issue no
-  read that no lane takes (run 34), so their enables are unchanged.
-- The tree's study and judgement use release 1.2's workload activity, and
-  its total power reads 1.6 mW above sign-off's, so only its clock figure
-  was used (run 35).
-- Three mutants of the 30 drawn over all modules survive, and one of the 20 in
-  control. Two are proved equivalent (`make proofs`), and one changes only a
-  latency that the interface note leaves open (run 15).
+  to 1 mm away, and the pads bring every other head up to that late branch
+  (design review T-3). A free group of a few sinks still gets a head of its
+  own (T-4). The pads delay the registers and not their gate's own clock
+  pin, so gate enables lose that delay: the stall enables hold +1.714 ns at
+  7.69 ns (G-3) and the ring's entry gate enables are the worst `wave_*`
+  input at +0.817 ns (G-2).
+- The spare flops stay on the free clock. A spare clock gate with its enable
+  tied low would stop their clock in timing too, since the timer takes tie
+  cells as constants, and leave them unclocked (plan, Spare cells).
+- The tree judge's total power reads above sign-off's (14.28 against
+  12.11 mW on run 41's activity), so only its clock figure is used.
+- At 7.69 ns the mutant run passes at its bar, 26 of 30: mutant 28 (the
+  crossing's acknowledge without reset) survives the locked bench, which
+  catches it at 8.51 ns. `make reset-abort` kills it at both rates, but
+  only through the interface note's rule that the first access after a
+  refusal takes the cycles of an isolated access at the same clock phase,
+  in 14 of 11,396 trials at 7.69 ns. Of the other survivors, two are proved
+  equivalent (`make proofs`), and one changes only a latency that the
+  interface note leaves open (run 15).
+- The equivalence of the changed modules with release 1.3's (`make equiv`)
+  matches registers by name and puts a deterministic stand-in in place of
+  the SRAM.
 - Ring SRAM bits 36 to 63 are never used, so no functional pattern reaches
   them. The production pattern targets stuck-at cells only and was not
   converted to a tester format.
@@ -160,23 +182,28 @@ The test command, run by CI, is
     make test
 
 It regenerates the test cases and compares them with `tests/cases`, runs the
-`signoff` groups lock, design, bench, coverage and mutants, measures the SRAM
-production pattern (`make arraytest`), runs the directed check of the cycles
-around a change of the line pairs (`make edges`), runs the two mutant
-equivalence proofs (`make proofs`), takes the flow through global placement
-with its own checks of the constraints and supplies, runs `signoff run
---early` on the placed database, checks the floorplan and scan targets on the
-detailed placement, and runs the four-state reset simulation. It took 11
-minutes at 4 threads on a clean clone of dfee4b1.
+`signoff` groups lock, design, bench, coverage and mutants, and lock, design
+and bench of the 8.51 ns configuration, measures the SRAM production pattern
+(`make arraytest`), runs the directed checks of the cycles around a change
+of the line pairs (`make edges`) and of APB accesses aborted by a compute
+reset (`make reset-abort`), runs the two mutant equivalence proofs (`make
+proofs`) and the equivalence of the modules changed since release 1.3
+(`make equiv`), takes the flow through global placement with its own checks
+of the constraints and supplies, runs `signoff run --early` on the placed
+database, checks the floorplan and scan targets on the detailed placement,
+and runs the four-state reset simulation. It took 17 minutes at 4 threads on
+a clean clone of 2371a6e, beside a layout run.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS, writes the
-hand-off views, runs the full `signoff`, then the scan chain flush, the
-four-state reset check, the clock report at both corners, the floorplan and
-scan targets, the views check, the stricter antenna check, the worst-path
-report, the directed pair-change check, the power breakdown and the clock
-tree picture, and fails if any of them fails.
-`make release` runs `signoff --release` after it. From a clean checkout at 8
-threads `make release` took 81 minutes (run 39).
+hand-off views, runs the full `signoff` at 7.69 ns and, in a second
+configuration (`signoff/huahine_sss_8.51.toml`), at 8.51 ns, then the scan
+chain flush, the four-state reset check, the clock report at both corners,
+the floorplan and scan targets, the views check, the stricter antenna check,
+the worst-path report and the power breakdown at both rates, the directed
+pair-change check and the clock tree picture, and fails if any of them
+fails. `make release` runs `signoff --release` at 7.69 ns after it.
+`make retime` times a sign-off run's layout at another compute period
+(`RETIME_PERIOD`, run 40).
 
 Other targets: `make cases`, `make synth`, `make floorplan`, `make place`,
 `make route`, `make gds`, `make views`, `make views-check`, `make pins`
@@ -192,7 +219,7 @@ has a target that shows it failing on a bad input: `xcheck-fault`,
 `targets-spare-fault`, `clock-report-fault`, `views-check-fault`,
 `antenna-fault`, `arraytest-fault`, `proofs-fault`, `edges-fault`,
 `power-breakdown-fault`, `clock-tree-png-fault`, `judge-tree-fault`,
-`annotation-fault`.
+`annotation-fault`, `reset-abort-fault`, `equiv-fault`.
 
 Tools that the project needs, as installed on the build machine:
 OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, the IHP SG13G2
@@ -210,6 +237,8 @@ project's sign-off.
 | `tests/cases/` | Generated test cases |
 | `tests/arraytest/` | Measurement of the SRAM production pattern |
 | `tests/enable_edges/` | Directed check of the ready, raise and restart cycles around a change of the line pairs |
+| `tests/reset_abort/` | Directed check of APB accesses aborted by a compute reset |
+| `tests/equiv/` | Equivalence of changed modules with an earlier release |
 | `tests/clock_tree/`, `tests/annotation/` | Fault inputs for the clock tree picture and the parasitics guard |
 | `tests/proofs/` | Equivalence proofs of two surviving mutants |
 | `tests/xcheck/` | Four-state reset simulation (Icarus) |
@@ -220,6 +249,6 @@ project's sign-off.
 | `flow/` | ORFS settings, the project's Tcl hooks, the fitted wire estimate |
 | `scripts/` | Own checks and reports: targets, clock report, views, antennas, worst paths, wire fit, IR feed points |
 | `views/` | Committed LEF and Liberty abstracts (generated by `make views`) |
-| `signoff/` | Sign-off configuration and locked limits |
+| `signoff/` | Sign-off configurations (7.69 ns, and 8.51 ns over the same layout), locked limits, frozen start file |
 | `doc/` | Plan, interface, integration notes, pin table, design review |
 | `runs/` | Run table and records |
