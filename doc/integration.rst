@@ -4,30 +4,54 @@ Huahine-SSS integration notes
 The chip carries four Huahine-SSS macros and the line-exchange fabric between
 them. These notes give what the top level needs to place, power, clock, time
 and test the four copies from the hand-off views, beyond the interface note.
-They describe release 1.3, the layout of run 38, built from a clean checkout
-of commit f2c13e3 and signed off in run 39. A figure that names no run is run
-38's, and run 39 gave the same.
+They describe release 1.4, the layout of run 41. A figure that names no run is
+run 41's, from its sign-off at 7.69 ns or at 8.51 ns, its clock report, its
+power breakdown, its worst-path report or the check of its views.
 
-Release 1.3 is a new layout of release 1.2's function. The RTL function,
-outline, pins and pin order are release 1.2's, and every cell was placed and
-routed again with a clock tree that takes 3.05 mW on the workload where
-release 1.2's took 7.96 mW. The LEF abstract is byte for byte release 1.2's
-(and 1.1's), so the floorplan, pin connections and power hook-up at the top
-stay as they are. The top takes the following from release 1.3 in place of
-release 1.2's:
+Release 1.4 is a speed grade of release 1.3. It runs ``clk`` at 7.69 ns
+(130 MHz), so a step of 39 cycles takes 300 ns where release 1.3 took 332 ns
+at 8.51 ns. Two modules were changed to close the faster clock (``hss_ring``
+and ``hss_regs``), and ``make equiv`` proves each sequentially equivalent to
+release 1.3's, so software sees no difference. The outline, pins and pin order
+are release 1.3's. Every cell was placed and routed again. The same layout is
+also signed off at 8.51 ns in a second configuration, for a top that keeps
+117.5 MHz. The port budgets are absolute and have not changed.
+
+The top takes the following from release 1.4 in place of release 1.3's:
 
 - GDS, netlist and SPEF of the new layout.
-- The LEF abstract, equal to release 1.2's.
-- Timing models at the slow and fast corners.
+- The LEF abstract. Its pins and pin order equal release 1.3's, and its
+  obstruction now covers the whole outline.
+- Timing models at the slow and fast corners. They were written with ``clk``
+  at 7.69 ns, and their arcs do not depend on the period, so they serve a top
+  at either rate.
 - The insertion delay and skew at both corners (Clocks and resets below).
 
-`Changes from release 1.2`_ lists what differs for the top.
+Sign-off gave ``SIGNOFF PASS`` in both configurations, with 32 checks each and
+levels and record not applicable. Its frozen check found no change of pins,
+pin order or outline against release 1.3's layout. The goals of each
+configuration:
 
-Run 39 rebuilt run 38's layout (database, DEF and netlist byte for byte, GDS
-of the same content) from a clean checkout of
-commit dfee4b1, with run 38's views and figures committed, and gave
-``SIGNOFF PASS`` with 33 checks, the power goals among them. Every project
-check passed in the same run, and so did ``signoff run --release``.
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - At 7.69 ns
+     - At 8.51 ns
+   * - Period
+     - 7.69 ns (at most 7.69 ns)
+     - 8.51 ns (at most 8.51 ns)
+   * - Step time
+     - 299.91 ns (at most 300 ns)
+     - not a goal
+   * - Clock network power, workload, typical
+     - 3.58 mW (at most 4.0 mW)
+     - 3.28 mW (at most 4.0 mW)
+   * - Power, workload, typical
+     - 12.11 mW (at most 13.5 mW)
+     - 11.33 mW (at most 12.5 mW)
+
+`Changes from release 1.3`_ lists what differs for the top.
 
 Outline and pins
 ----------------
@@ -49,12 +73,12 @@ south rows) and Metal3 (east and west columns).
      - ``wave_in_*``, ``wave_out_*``, ``probe_*``
 
 Every pin with its edge, layer, position and size is listed in the pin table
-(``doc/pins.rst``), which ``make pins`` generates from the routed database.
+(Huahine-SSS pins), which ``make pins`` generates from the routed database.
 Signal pins and wires use Metal2 to TopMetal1, and TopMetal2 is left free for
-the chip's grid. The LEF abstract obstructs Metal1 to TopMetal1 from
-y = 10.71 um to the top of the outline over the full width. The 10.71 um
-strip along the south edge holds no shape of the macro but lies inside the
-outline, so the top must keep its own routing out of it as well.
+the chip's grid. The LEF abstract obstructs Metal1 to TopMetal1 over the whole
+outline. Release 1.3's abstract left a 10.71 um strip along the south edge
+open, and the top had to keep its own routing out of it. The abstract now
+closes that strip itself.
 
 Power
 -----
@@ -72,84 +96,112 @@ chip's own drop adds to ours.
    :header-rows: 1
 
    * - Figure
-     - Value
+     - At 7.69 ns
+     - At 8.51 ns
    * - Power on the workload, typical corner, one instance
-     - 11.10 mW
+     - 12.11 mW
+     - 11.33 mW
    * - Four instances
-     - 44.42 mW
-   * - Static IR drop (limit 3 % per rail)
-     - VDD 0.046 % (0.557 mV), VSS 0.038 % (0.455 mV)
-   * - Decap in the rows
-     - 22,147 ``sg13g2_decap_8`` and 5,574 ``sg13g2_decap_4``: 886.0 pF, 19.7 uW
-       of typical leakage
+     - 48.45 mW
+     - 45.30 mW
+   * - Static IR drop, VDD (limit 3 % per rail)
+     - 0.0495 % (0.594 mV)
+     - 0.0448 % (0.537 mV)
+   * - Static IR drop, VSS
+     - 0.0395 % (0.474 mV)
+     - 0.0358 % (0.429 mV)
 
-The workload is the bench run ``workload`` (480.5 us). Glitch power is not
-included, because sign-off takes the activity from a simulation without cell
-delays. Sign-off's own groups are given beside release 1.2's (run 32):
+The rows hold 22,100 ``sg13g2_decap_8`` and 5,667 ``sg13g2_decap_4``, which
+give 886.0 pF. Decap and fill leak 19.7 uW at typical.
+
+The workload is the bench run ``workload``, which takes 462.1 us at 7.69 ns
+and 480.5 us at 8.51 ns. Glitch power is not included, because sign-off takes
+the activity from a simulation without cell delays. Sign-off's own groups are
+given beside release 1.3's (run 38):
 
 .. list-table::
    :header-rows: 1
 
    * - Group (mW)
-     - Release 1.2
-     - Release 1.3
+     - Release 1.3, 8.51 ns
+     - Release 1.4, 8.51 ns
+     - Release 1.4, 7.69 ns
    * - Clock network
-     - 7.964
      - 3.049
+     - 3.277
+     - 3.585
    * - Sequential
-     - 3.196
      - 3.186
+     - 3.191
+     - 3.426
    * - Combinational
-     - 1.382
      - 1.371
+     - 1.360
+     - 1.452
    * - Macro (five SRAMs)
      - 3.497
      - 3.497
+     - 3.649
    * - Total
-     - 16.040
      - 11.104
+     - 11.326
+     - 12.112
    * - Of it leakage
-     - 0.031
      - 0.029
+     - 0.029
+     - 0.029
+   * - Four instances
+     - 44.416
+     - 45.304
+     - 48.447
 
-Only the clock network changed. The flops, logic and SRAMs do the same work
-as in release 1.2 and take within 0.02 mW of its figures. By kind of cell
-(``make power-breakdown``, run 34 for release 1.2 and run 38's sign-off for
-release 1.3):
+At 8.51 ns the flops, logic and SRAMs take within 0.02 mW of release 1.3's
+figures. The clock network takes 0.23 mW more, because the tree has 72 more
+buffers: 1,054 local buffers against 1,022, and 293 pads against 253, 22 of
+them at the new SRAM heads (Clocks and resets). By kind of cell (``make
+power-breakdown``, run 38's sign-off for release 1.3):
 
 .. list-table::
    :header-rows: 1
 
    * - Kind (mW)
-     - Release 1.2
-     - Release 1.3
+     - Release 1.3, 8.51 ns
+     - Release 1.4, 8.51 ns
+     - Release 1.4, 7.69 ns
    * - Clock buffers (tree, delay, dummy loads, others)
-     - 7.704 (1,837 cells)
      - 2.804 (1,333 cells)
+     - 3.032 (1,405 cells)
+     - 3.315 (1,405 cells)
    * - Clock gates
-     - 0.260
      - 0.245
+     - 0.245
+     - 0.270
    * - Flops
-     - 3.196
      - 3.186
+     - 3.191
+     - 3.426
    * - Combinational
-     - 1.363
      - 1.351
+     - 1.340
+     - 1.432
    * - SRAMs
      - 3.497
      - 3.497
+     - 3.649
    * - Ties, diodes, decap and fill
      - 0.020
      - 0.020
+     - 0.020
    * - Total
-     - 16.040
      - 11.104
+     - 11.326
+     - 12.112
 
 The decap was sized at ten times the capacitance switched per cycle at
-release 1.0's power (plan, Power grid). At 11.10 mW it is 13.5 times, and it
-was kept. It is placed before detailed routing, so the router keeps its
-spacing to it, and it fills most of the free sites, so the rows hold little
-plain fill.
+release 1.0's power (plan, Power grid). At 12.11 mW and 130 MHz it is 13.7
+times, and it was kept. It is placed before detailed routing, so the router
+keeps its spacing to it, and it fills most of the free sites, so the rows hold
+little plain fill.
 
 Spare cells
 -----------
@@ -161,10 +213,9 @@ AND-OR (``sg13g2_a21o_1``), OR-AND-invert, a 2-input mux, XOR and two scan
 flops. Gate inputs are tied low by 116 tie cells and the gates are
 ``dont_touch``. The flops are free sinks of their region's clock, with reset
 tied inactive and scan enable tied low, off the chains. All 290 are free in
-release 1.3, because release 1.2's change is now in the RTL. No spare output
-is connected in run 38's layout. The table of every spare with its type and
-place is in ``doc/spares.rst``, which ``make spares`` generates from the
-routed database.
+release 1.4, and no spare output is connected. The table of every spare with
+its type and place (Huahine-SSS spare cells) is generated by ``make spares``
+from the routed database.
 
 The plan (Spare cells) gives the steps of a metal-only change. A spare flop
 that feeds gated registers should take its clock from their leaf buffer where
@@ -188,8 +239,7 @@ outline too, keeping the rules' spacing to the macro's shapes. Over the SRAMs
 it may go only on Metal5, TopMetal1 and TopMetal2. The SRAMs use Activ,
 GatPoly and Metal1 to Metal4 throughout their area, so no fill may be added on
 those layers over them. The SRAM footprints are 784.48 x 191.34 um each, at
-the positions in the LEF abstract's obstruction and the placement of the
-layout.
+the positions in the placement of the layout.
 
 Timing was signed off without fill. Metal fill next to the macro's wires adds
 coupling capacitance that neither the macro's sign-off nor its timing models
@@ -198,13 +248,13 @@ contain.
 Clocks and resets
 -----------------
 
-``clk`` (8.51 ns) and ``apb_clk`` (20 ns) are asynchronous. The top balances
-the four solvers and the fabric against an insertion delay of at most 2.7 ns
-from the ``clk`` pin to every flop and SRAM clock pin, with skew within
-0.6 ns. Measured over every flop and SRAM clock pin with the kit's extraction
-rules scaled as in sign-off, the ``sg13g2_buf_4`` of the constraints at the
-pin and the late derate (``scripts/clock_report.tcl``, ``make
-clock-report``):
+``clk`` (7.69 ns, or 8.51 ns for a top that keeps release 1.3's rate) and
+``apb_clk`` (20 ns) are asynchronous. The top balances the four solvers and
+the fabric against an insertion delay of at most 2.7 ns from the ``clk`` pin
+to every flop and SRAM clock pin, with skew within 0.6 ns. Measured over every
+flop and SRAM clock pin with the kit's extraction rules scaled as in sign-off,
+the ``sg13g2_buf_4`` of the constraints at the pin and the late derate
+(``scripts/clock_report.tcl``, ``make clock-report``):
 
 .. list-table::
    :header-rows: 1
@@ -215,40 +265,51 @@ clock-report``):
      - Skew
      - Mean at the registers (sign-off)
    * - ``clk``, slow, 1.08 V, 125 C
-     - 2.106 ns
-     - 1.812 ns
-     - 0.294 ns
-     - 1.874 ns
+     - 2.102 ns
+     - 1.626 ns
+     - 0.476 ns
+     - 1.859 ns
    * - ``clk``, fast, 1.32 V, -40 C
-     - 0.855 ns
-     - 0.713 ns
-     - 0.143 ns
-     - 0.745 ns
+     - 0.839 ns
+     - 0.643 ns
+     - 0.196 ns
+     - 0.740 ns
    * - ``apb_clk``, slow
-     - 0.962 ns
-     - 0.851 ns
-     - 0.111 ns
-     - 0.883 ns
+     - 0.996 ns
+     - 0.949 ns
+     - 0.048 ns
+     - 0.924 ns
    * - ``apb_clk``, fast
-     - 0.397 ns
-     - 0.346 ns
-     - 0.051 ns
-     - 0.362 ns
+     - 0.405 ns
+     - 0.385 ns
+     - 0.020 ns
+     - 0.375 ns
 
-``clk`` has 4,286 sinks, five of them SRAM clock pins, and ``apb_clk`` 101.
-The 58 spare flops count as sinks like any other flop, and
-``spare_lanes_00_flop_1`` is the earliest ``clk`` sink at both corners. The
-latest is ``u_regs.g_hold[6].stored[3]`` at slow and
-``g_upper_lanes.u_lane_7/accumulator_q[39]`` at fast. The worst clock pin
-slew is 83.6 ps at typical, against sign-off's 150 ps.
+The tree does not depend on the rate, and sign-off gives the same mean
+arrivals in both configurations. ``clk`` has 4,286 sinks, five of them SRAM
+clock pins, and ``apb_clk`` 101. The 58 spare flops count as sinks like any
+other flop.
 
-The tree below each clock gate is the project's own (plan, Clock tree). Every
-flop and SRAM clock pin sits four cells below the trunk, and the tree builder
-only joins the ports to the 130 gates and 23 heads of free sinks with 58
-``sg13g2_buf_8``. The 1,022 local buffers are sized for 80 ps of slew at
-typical. Heads that were early against the latest head of their clock carry
-253 ``sg13g2_buf_1`` pads in all on their gated side. The tree has no delay
-buffers and no dummy loads.
+From release 1.4 on, each SRAM clock pin has a head of its own beside the pin,
+padded so that the SRAM is clocked 0.2 to 0.31 ns ahead of the latest register
+head at placement (plan, Clock tree). The lead gives the SRAM read stage the
+time it needs at 7.69 ns (+0.360 ns on the worst read path at slow). It also
+raises the skew over flops and SRAM pins. The earliest ``clk`` sink at both
+corners is now the clock pin of ``u_coef_store.u_sram_w0_d1``, and the skew at
+slow is 0.476 ns where release 1.3 had 0.294 ns. Routed, the leads are larger
+than the placement figure (design review G-1). The latest sink is
+``u_ring.g_wave[2].wave_q[6]`` at slow and
+``g_upper_lanes.u_lane_7/row_carry_q[2]`` at fast. The worst clock pin slew is
+81.7 ps at typical, against sign-off's 150 ps.
+
+The tree below each clock gate is the project's own. Every flop clock pin
+sits four cells below the trunk, and every SRAM clock pin is driven by its
+head or that head's last pad. The tree builder only joins the ports to the
+130 gates and 31 heads of free sinks (five of them at the SRAMs) with 58
+buffers. The 1,054 local buffers are sized for 80 ps of slew at typical.
+Heads that were early against the latest register head carry 293
+``sg13g2_buf_1`` pads on 161 heads, 22 of the pads at the SRAM heads. The tree
+has no delay buffers and no dummy loads.
 
 The timing models carry the macro's clock tree inside every arc
 (``write_timing_model`` times each setup, hold and clock-to-output from the
@@ -256,9 +317,9 @@ edge at the ``clk`` or ``apb_clk`` pin). The top times the macro from the
 arrival at its clock pin and must add nothing for the tree inside. It must not
 put a ``set_clock_latency`` on the macro's pin or add the insertion delay above
 to the models' arcs, or the tree would be counted twice. At the slow corner,
-for example, ``probe_valid`` rises 2.531 ns after the edge at ``clk`` in the
-block without derates (1.708 ns clock arrival, 0.556 ns clock-to-Q, 0.267 ns
-to the pin), and the slow model gives 2.531 ns at 10 fF (views check). The
+for example, ``probe_valid`` rises 3.127 ns after the edge at ``clk`` in the
+block without derates (1.764 ns clock arrival, 0.704 ns clock-to-Q, 0.658 ns
+to the pin), and the slow model gives 3.126 ns at 10 fF (views check). The
 models also give the tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, which a timer adds to no path and which OpenROAD's
 tree builder takes as the pin's insertion delay. These are rising edges
@@ -271,18 +332,22 @@ without derates:
      - Slow model, min / max
      - Fast model, min / max
    * - ``clk``
-     - 1.553 / 1.833 ns
-     - 0.629 / 0.765 ns
+     - 1.379 / 1.832 ns
+     - 0.565 / 0.751 ns
    * - ``apb_clk``
-     - 0.751 / 0.857 ns
-     - 0.311 / 0.359 ns
+     - 0.822 / 0.868 ns
+     - 0.341 / 0.360 ns
+
+The minimum of ``clk`` is an SRAM clock pin, so it lies further below the
+maximum than in release 1.3 (1.553 / 1.833 ns at slow).
 
 The models assume an ideal edge at ``clk``. The pin loads the top with
-84.9 fF (slow model), and a slower edge makes the internal tree later. On
+83.7 fF (slow model), and a slower edge makes the internal tree later. On
 the tree builder's tree of run 10 the latest register moved out at slow by
 30, 53, 92 and 152 ps for an edge of 0.05, 0.1, 0.2 and 0.4 ns at the pin.
-This was not measured again on release 1.3's tree. The top should drive ``clk``
-with an edge of 0.1 ns or less, or add the difference to its margin.
+This was not measured again on release 1.3's or release 1.4's tree. The top
+should drive ``clk`` with an edge of 0.1 ns or less, or add the difference to
+its margin.
 
 ``rst_n`` must be low for at least 8 ``clk`` cycles with ``clk`` running, and
 ``apb_rst_n`` for at least 4 ``apb_clk`` cycles with ``apb_clk`` running. Each
@@ -299,13 +364,13 @@ starts. Our step stays at 39 cycles when the partner's last beat of the step
 reaches ``wave_in`` within 5 cycles of our own first beat. With both pairs
 enabled the second beat leaves one cycle after the first, so the fabric
 latency from one instance's ``wave_out`` to the other's ``wave_in`` must be at
-most 4 cycles (34 ns), or 5 cycles with one pair. Each further cycle of
-latency lengthens every step by one cycle, and with a delay of 2 or more the
-latency is hidden.
+most 4 cycles (30.8 ns at 7.69 ns, 34.0 ns at 8.51 ns), or 5 cycles with one
+pair. Each further cycle of latency lengthens every step by one cycle, and
+with a delay of 2 or more the latency is hidden.
 
 The partner may run ahead. ``wave_in_ready`` holds it back before it can
 overwrite a ring slot that a pending read needs, so the fabric must hold a
-beat that is not taken. A delay may be raised during a run: a write that
+beat that is not taken. A delay may be raised during a run. A write that
 raises the largest enabled delay further than the ring can hold is refused
 with ``apb_pslverr`` and leaves the register unchanged, and the software must
 retry it later or halt the solver first (interface note, Raising a delay;
@@ -343,13 +408,56 @@ Port timing
    * - ``apb_p*``
      - 9 ns in and out of the 20 ns ``apb_clk`` period
 
-The budgets count from the mean clock arrival at the macro's registers. Every
-output leaves from a register. The gate inputs and the wave data are captured
-in registers at the macro edge. ``wave_in_valid`` and ``wave_out_ready`` act
-in the cycle they arrive, and ``wave_in_valid`` is the macro's worst setup
-path, +0.250 ns of slack at slow with the 4.3 ns budget at
-``u_ring.accept_lead_q[9]`` (release 1.2: +0.316 ns). Sign-off's slack in
-each mode and corner:
+The budgets count from the mean clock arrival at the macro's registers, at
+either rate. Every output leaves from a register. The gate inputs and the wave
+data are captured in registers at the macro edge. ``wave_in_valid`` and
+``wave_out_ready`` act in the cycle they arrive. Each also enables clock
+gates (the ring's two entry gates, ``u_wave_out.u_output_gate``) whose clock
+pins lie about 0.96 ns before that mean arrival at slow with sign-off's
+derates. These gate enables are the worst ``wave_*`` inputs (design review
+G-2).
+
+The worst slack of each port class at slow and at fast, from ``make
+worst-paths`` on the parasitics of each sign-off run. Hold does not depend on
+the rate. Both runs of the report reproduced sign-off's worst setup and hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Setup, slow, 7.69 ns
+     - Setup, slow, 8.51 ns
+     - Hold, fast
+   * - ``wave_*`` in (4.3 ns)
+     - +0.817 ns
+     - +1.637 ns
+     - +0.151 ns
+   * - ``wave_*`` out (4.3 ns)
+     - +1.891 ns
+     - +2.711 ns
+     - +0.159 ns
+   * - ``gate_*`` in (3.4 ns)
+     - +2.257 ns
+     - +3.077 ns
+     - +0.121 ns
+   * - ``probe_*`` out (3.8 ns)
+     - +2.121 ns
+     - +2.941 ns
+     - +0.198 ns
+   * - ``apb_*`` in (9 ns)
+     - +8.846 ns
+     - +8.846 ns
+     - +0.081 ns
+   * - ``apb_*`` out (9 ns)
+     - +10.052 ns
+     - +10.052 ns
+     - +0.139 ns
+   * - APB crossing into ``clk`` (one compute period)
+     - +0.436 ns
+     - +1.256 ns
+     - not reported
+
+Sign-off's slack in each mode and corner:
 
 .. list-table::
    :header-rows: 1
@@ -358,26 +466,31 @@ each mode and corner:
      - Slow
      - Typical
      - Fast
-   * - ``func``, setup
-     - +0.250 ns
-     - +1.651 ns
-     - +2.454 ns
-   * - ``func``, hold
-     - +0.227 ns
-     - +0.124 ns
-     - +0.068 ns
-   * - ``shift``, setup
-     - +23.947 ns
-     - +26.210 ns
-     - +27.489 ns
-   * - ``shift``, hold
-     - +0.242 ns
-     - +0.142 ns
-     - +0.074 ns
+   * - ``func``, setup at 7.69 ns
+     - +0.344 ns
+     - +1.722 ns
+     - +2.220 ns
+   * - ``func``, setup at 8.51 ns
+     - +1.164 ns
+     - +2.542 ns
+     - +3.040 ns
+   * - ``func``, hold, both rates
+     - +0.272 ns
+     - +0.157 ns
+     - +0.070 ns
+   * - ``shift``, setup, both rates
+     - +24.668 ns
+     - +26.680 ns
+     - +27.815 ns
+   * - ``shift``, hold, both rates
+     - +0.286 ns
+     - +0.161 ns
+     - +0.081 ns
 
-The worst hold path at fast ends at an SRAM data input
-(``u_coef_store.write_data_q[6]`` to ``A_DIN[6]`` of
-``u_coef_store.u_sram_w0_d0``).
+The worst setup path at 7.69 ns runs between registers, from
+``u_sequencer.element_column[0]`` to ``u_lane_0/element_q[7]``. The worst hold
+path at fast ends at an SRAM address input (``u_coef_store.write_address_q[4]``
+to ``A_ADDR[4]`` of ``u_coef_store.u_sram_w0_d0``).
 
 The timing models carry the macro's own 5 % on-chip variation in their
 setup and hold arcs. ``write_timing_model`` sets the block's derates aside, so
@@ -400,32 +513,32 @@ The largest margin now carried per group, in ps:
    * - ``apb_*``
      - 85.6
      - 85.6
-     - 35.2
-     - 35.2
+     - 35.1
+     - 35.1
    * - ``wave_*``
-     - 223.4
-     - 144.2
-     - 91.7
-     - 55.2
+     - 133.4
+     - 133.6
+     - 53.7
+     - 54.0
    * - ``gate_*``
-     - 135.6
-     - 135.6
+     - 134.1
+     - 134.1
      - 54.2
      - 54.2
    * - ``scan_*``
-     - 126.0
-     - 126.0
-     - 52.1
-     - 52.1
+     - 128.5
+     - 128.5
+     - 53.0
+     - 53.0
    * - ``rst_n``
-     - 138.8
-     - 138.8
-     - 55.4
-     - 55.4
+     - 120.6
+     - 120.6
+     - 50.4
+     - 50.4
 
 Clock-to-output arcs stay as written, because the top's late derate applies
 to them. With 5 % they come within 2 ps of the block's derated arrival, but
-the latest change can be up to 1.43 ps early (``wave_*``, slow), from the
+the latest change can be up to 1.27 ps early (``wave_*``, slow), from the
 wire resistance to the pin. The clock tree paths in the models
 (``min_clock_tree_path``, ``max_clock_tree_path``) are not derated.
 
@@ -465,25 +578,27 @@ hides hold misses at the top.
      - ``write_sdc`` after reading each mode's constraints
 
 The abstract and the two timing models are also committed in ``views/``,
-where they equal run 38's byte for byte. Sign-off holds them equal to the ones
-rebuilt from a clean checkout (its ``rebuilt`` check, Liberty figures within
-1 %), which passed in run 39. The models are written from the
-functional constraints with ``set_driving_cell`` turned off, since the writer
-would otherwise count the clock port's driver into every arc and the top would
-count its own driver a second time, and their setup and hold arcs are then
-raised to the derated block's (see Port timing).
+where they equal run 41's byte for byte. Sign-off's ``rebuilt`` check holds
+them equal to the built views (Liberty figures within 1 %), and it passed in
+both configurations of run 41. The models are written from the functional
+constraints with ``set_driving_cell`` turned off, since the writer would
+otherwise count the clock port's driver into every arc and the top would count
+its own driver a second time, and their setup and hold arcs are then raised
+to the derated block's (see Port timing). The functional constraints and
+models were written with ``clk`` at 7.69 ns.
 
 ``make views-check`` (``scripts/check_views.tcl`` and
 ``scripts/check_views.py``) holds the views to each other and to the layout:
-the LEF's size, pins, layers and edges against the routed database, the
-Liberty's and the netlist's pins against the LEF's, setup and hold of each
-input against the derated block's at the same corner (a model value below
-it, or more than 2 ps above it, fails), clock-to-output with the top's 5 %
-derates against the derated block's arrival within 2 ps (kinder fails), and
-the clock tree paths. ``make views-check-fault`` shows it failing on a LEF pin
-moved to another layer, on a fast model that is the slow one renamed, on the
+the LEF's size, pins, layers, edges and obstruction against the routed
+database, the Liberty's and the netlist's pins against the LEF's, setup and
+hold of each input against the derated block's at the same corner (a model
+value below it, or more than 2 ps above it, fails), clock-to-output with the
+top's 5 % derates against the derated block's arrival within 2 ps (kinder
+fails), and the clock tree paths. ``make views-check-fault`` shows it failing
+on a LEF pin moved to another layer, on a Metal2 obstruction cut back to
+release 1.3's strip, on a fast model that is the slow one renamed, on the
 writer's model without the derates, and on one hold arc lowered by 10 ps. On
-run 38's views and in run 39 the check passed with no failure. The differences that it does
+run 41's views the check passed with no failure. The differences that it does
 not count as failures are the ideal clock edge, the clock tree paths without
 derates, and these:
 
@@ -530,10 +645,11 @@ Shift runs with ``scan_mode`` = 1 and ``scan_en`` = 1, both clocks at 40 ns
 both resets come straight from their ports, and every SRAM's ``A_MEN`` is held
 low while ``scan_en`` is high, so shift never touches the arrays. The
 shift-mode slack is in Port timing. ``make scan-flush`` shifts a pattern
-through every chain of the final netlist and compares it at the outputs, and
-it passed on run 38's netlist (4,324 flops). ``make scan-flush-fault`` shows it
-failing on a chain with one scan input left open. No ATPG patterns were
-generated, and the capture cycle was not simulated.
+through every chain of the final netlist and compares it at the outputs.
+It passed on release 1.3's netlist (run 38, 4,324 flops) and has not been run
+on run 41's. ``make scan-flush-fault`` shows it failing on a chain with one
+scan input left open. No ATPG patterns were generated, and the capture cycle
+was not simulated.
 
 Production test of the SRAMs
 ----------------------------
@@ -583,89 +699,142 @@ bits). ``hss_ring`` writes them as zeros and uses only bits 0 to 35 of the
 read data, so a defect there changes no result either. Only the BIST port,
 which is tied off, could test them.
 
-The pattern takes 182,482 ``clk`` cycles (77,645 ``apb_clk`` cycles, about
-1.55 ms) on release 1.2's function (runs 31 and 33), four fifths of it in the
-8,200 coefficient writes. A tester applies it as the bench does: every APB
-access in order, each ended on ``apb_pready``, the gate value of each step
-strobed between step starts that are 200 ``clk`` cycles apart, the inbound
-beats in order, each held until ``wave_in_ready`` takes it, ``wave_out_ready``
-held high, and every probe word, outbound beat and final register compared in
-order. The clocks are asynchronous, so the tester must wait on the handshakes
-rather than compare fixed cycles. The pattern targets cells stuck at 0 or 1.
-Address decoder, coupling, retention and write-mask faults are not targeted,
-the bit positions are logical, and the pattern was not converted to a tester
-format.
+With ``clk`` at 7.69 ns the pattern takes 194,606 ``clk`` cycles (74,825
+``apb_clk`` cycles, about 1.50 ms) in ``make arraytest`` on release 1.4's
+RTL, about four fifths of it in the 8,200 coefficient writes. A tester applies
+it as the bench does: every APB access in order, each ended on
+``apb_pready``, the gate value of each step strobed between step starts that
+are 200 ``clk`` cycles apart, the inbound beats in order, each held until
+``wave_in_ready`` takes it, ``wave_out_ready`` held high, and every probe
+word, outbound beat and final register compared in order. The clocks are
+asynchronous, so the tester must wait on the handshakes rather than compare
+fixed cycles. The pattern targets cells stuck at 0 or 1. Address decoder,
+coupling, retention and write-mask faults are not targeted, the bit positions
+are logical, and the pattern was not converted to a tester format.
+
+Changes from release 1.3
+------------------------
+
+Release 1.4 has release 1.3's function at a faster clock and was built again
+from synthesis, so the top must replace every view. Software sees no
+difference except the shorter step. Release 1.3's figures are in parentheses
+(runs 38 and 39, at 8.51 ns).
+
+- Rate: ``clk`` at 7.69 ns, a step of 299.91 ns (332 ns). The same layout is
+  signed off at 8.51 ns as well.
+- RTL: ``hss_ring`` computes both outcomes of a cycle's inbound accept count
+  from registers, so that ``wave_in_valid`` only selects, and ``hss_regs``
+  judges a zero delay on the selected ``LINE_END`` register and finds the
+  largest enabled delay in a two-level tree. Both are proved sequentially
+  equivalent to release 1.3's (``make equiv``).
+- Layout: every cell is placed anew. Outline, pins and pin order are release
+  1.3's (frozen check, no change). The layout holds 31,284 synthesized cells
+  (31,309), 39,892 placed cells besides the decap (39,840), 610,350 um2 of
+  cell area (609,232 um2) and 2.28 m of wire (2.29 m).
+- Abstract: the obstruction covers Metal1 to TopMetal1 over the whole outline,
+  where release 1.3's left a 10.71 um strip along the south edge open. Pins and
+  their order in the LEF are unchanged.
+- Clock tree: each SRAM clock pin has its own head and pads and leads the
+  registers (Clocks and resets). Insertion and skew of ``clk`` are 2.102 /
+  0.476 ns at slow (2.106 / 0.294 ns) and 0.839 / 0.196 ns at fast (0.855 /
+  0.143 ns). The models' ``min_clock_tree_path`` of ``clk`` falls from 1.553
+  to 1.379 ns at slow and from 0.629 to 0.565 ns at fast. The ``clk`` pin
+  load is 83.7 fF (84.9 fF) and the ``apb_clk`` pin load 31.8 fF (21.6 fF),
+  slow models.
+- Power on the workload: 11.33 mW at 8.51 ns (11.10 mW), of it the clock
+  network 3.28 mW (3.05 mW), and 12.11 mW at 7.69 ns. The static IR drop is
+  0.0495 % at 7.69 ns (0.046 %).
+- Timing: the worst setup at slow is now between registers, +0.344 ns at
+  7.69 ns and +1.164 ns at 8.51 ns. ``wave_*`` in has +0.817 ns at 7.69 ns,
+  where release 1.3's layout had +0.250 ns at 8.51 ns and -0.570 ns at
+  7.69 ns (run 40). The APB crossing has +0.436 ns against its 7.69 ns bound
+  (run 40 on release 1.3: -0.266 ns). The worst hold at fast is +0.070 ns
+  (+0.068 ns). The margins carried in the models' check arcs moved by up to
+  90 ps (``wave_*`` setup at slow, 223.4 to 133.4 ps).
+- Model arcs that moved most, in ns, slow / fast:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Arc
+       - Release 1.3
+       - Release 1.4
+     * - ``wave_in_valid`` setup
+       - 1.826 / 0.740
+       - 0.478 / 0.166
+     * - ``wave_in_valid`` hold
+       - 0.702 / 0.266
+       - 0.972 / 0.397
+     * - ``wave_out_ready`` setup
+       - 1.003 / 0.315
+       - 0.276 / 0.076
+     * - ``wave_out_ready`` hold
+       - 0.435 / 0.212
+       - 1.277 / 0.497
+     * - ``rst_n`` hold
+       - 0.532 / 0.223
+       - 0.775 / 0.309
+     * - ``probe_valid`` rise at 1 fF
+       - 2.457 / 0.977
+       - 3.072 / 1.161
+
+  The ``probe_valid`` register sits at x = 1350 um, about 560 um from its pin
+  on the east edge (worst-path report).
+- Decap: 22,100 ``sg13g2_decap_8`` and 5,667 ``sg13g2_decap_4`` (22,147 and
+  5,574), 886.0 pF as before.
+- Spares and scan: the same 290 spares in the same 29 groups at new places,
+  and chains of the same lengths (604 or 605 on ``clk``, 95 on ``apb_clk``).
 
 Changes from release 1.2
 ------------------------
 
-Release 1.2 was release 1.1's layout with a metal-only ECO. Release 1.3 has
-the same function and was built again from synthesis, so the top must replace
-every view except the LEF abstract. Software sees no difference.
-
-- Layout: every cell is placed anew. Outline, pins and pin order are release
-  1.2's (sign-off's frozen check, no change), and the LEF abstract is byte for
-  byte release 1.2's. The layout holds 39,840 placed cells besides the
-  decap (40,511), 609,232 um2 of cell area (664,333 um2) and 2.29 m of wire
-  (2.32 m).
-- Clock tree: the project's own below every gate, 58 ``sg13g2_buf_8`` in the
-  trunk, 1,022 local buffers and 253 pads (Clocks and resets). Release 1.2's
-  tree was the tree builder's, with 1,476 ``sg13g2_buf_16`` and 358 dummy
-  loads.
-- Insertion and skew of ``clk``: 2.106 / 0.294 ns at slow (release 1.2:
-  2.379 / 0.494 ns) and 0.855 / 0.143 ns at fast (1.100 / 0.283 ns). The
-  models' ``max_clock_tree_path`` of ``clk`` falls from 2.036 to 1.833 ns at
-  slow and from 0.977 to 0.765 ns at fast, and the ``clk`` pin load from
-  116.8 to 84.9 fF (slow models).
-- Power on the workload: 11.10 mW (16.04 mW), of it the clock network
-  3.05 mW (7.96 mW). The static IR drop is 0.046 % (0.066 %).
-- Timing: worst setup at slow +0.250 ns (+0.316 ns), still at
-  ``wave_in_valid``, and worst hold at fast +0.068 ns (+0.044 ns). The
-  margins carried in the models' check arcs moved by up to 36 ps
-  (``rst_n``, slow).
-- Spare cells: the same 290 spares in the same 29 groups and regions, at new
-  places. Release 1.2's ECO used 24 of them. That logic is now in the RTL, so
-  all 290 are free again.
-- Scan: the chains are stitched again, with 604 or 605 flops on each
-  ``clk`` chain (603 or 604) and 95 on ``apb_clk``.
-- The stricter antenna check's worst ratio is 202.6 (205.5), at a hold
-  buffer's input on ``wave_in_wave1[1]``, and none is over 220.
+Release 1.3 was a new layout of release 1.2's function with the project's own
+clock tree below each gate. It cut the clock network's power on the workload
+from 7.96 to 3.05 mW and the total from 16.04 to 11.10 mW (runs 34 to 39).
+Outline, pins, pin order and the LEF abstract stayed release 1.2's, and all
+290 spares became free again because release 1.2's change moved into the RTL.
 
 Changes from release 1.1
 ------------------------
 
 Release 1.2 added the line-pair change of the interface note (Changing the
-enabled pairs) as a metal-only ECO on release 1.1's layout. It used 24 spare
-cells, changed only metal and via layers, and kept the abstract byte for byte
-(runs 29 to 32). Software that enables its pairs before a start command and
-never changes them during a run sees no difference.
+enabled pairs) as a metal-only ECO on release 1.1's layout, with 24 spare
+cells and an unchanged abstract (runs 29 to 32). Software that never changes
+its pairs during a run sees no difference.
 
 Changes from release 1.0
 ------------------------
 
-Release 1.1 kept release 1.0's outline, pins, pin order, SRAMs, clocks and
-modes. It refuses a raise of the largest enabled line delay that the ring
-cannot hold (``apb_pslverr``), its timing models carry the macro's on-chip
-variation, so the top must not derate their check arcs, and it added decap
-and spare cells (runs 20 to 27).
+Release 1.1 kept release 1.0's outline, pins, SRAMs, clocks and modes. It
+refuses a raise of the largest enabled line delay that the ring cannot hold
+(``apb_pslverr``), its models carry the macro's on-chip variation, and it
+added decap and spare cells (runs 20 to 27).
 
 Known weaknesses
 ----------------
 
+- Routed, the SRAM clock pins lead the registers by more than the plan's
+  0.31 ns, and the skew over flops and SRAM pins is 0.476 ns of the 0.6 ns
+  limit at slow (design review G-1). The pads are not trimmed after global
+  route.
+- The lead did not improve SRAM input hold at fast, which is +0.070 ns with
+  six SRAM inputs within 0.1 ns (design review G-4).
 - The trunk's leaf buffers drive heads farther apart than the 150 um that the
-  settings aim at, and lane 7's gates saw 314 ps of clock slew at slow at
-  global route on run 36's placement (design review T-3). Sign-off's slew
-  limits hold on run 38's layout.
+  settings aim at (design review T-3). Sign-off's slew limits hold on run 41's
+  layout.
 - A pair that stays enabled across a change of the pairs restarts with the
   others and reads zero for its delay, and a partner that keeps running with
   the old pairs is not supported (design review C-1 and C-3).
 - The cycles around a change are checked by a directed testbench (run 31),
   which leaves out delays changing inside a checked window and a start
   command written while busy.
-- The edge rate at ``clk`` was not measured again on release 1.3's tree.
-- Clock-to-output arcs can be up to 1.43 ps early at slow, and the clock
+- The edge rate at ``clk`` was not measured again on release 1.3's or 1.4's
+  tree.
+- Clock-to-output arcs can be up to 1.27 ps early at slow, and the clock
   tree paths in the models are not derated.
 - The IR figure rests on the assumed 75.6 um TopMetal2 grid.
 - Fill is the chip's, and its coupling is not in the macro's timing.
 - Ring bits 36 to 63 are not tested by the production pattern.
 - The views were not tried in a top-level run.
+- The scan flush, the floorplan and scan target check and the stricter
+  antenna deck have not been run on run 41's layout.
