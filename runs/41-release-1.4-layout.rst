@@ -88,5 +88,15 @@ databases and found G-1 to G-6 (design review), none serious. The plan now
 takes the routed figures where its estimates were wrong, and the report's
 double count (G-5) is fixed.
 
-Not run on this variant: the stricter antenna check, whose run on the clean
-build is in run 42.
+Stricter antenna check
+----------------------
+
+``make antenna`` on this layout failed, so the layout was not released::
+
+   ANTENNA FAIL: 22 markers at 4 gates, 10 markers at 2 gates more than 10 % over the deck's limit, worst ratio 221.3
+
+The net over 220 is ``net155``, from the tie cell ``u_coef_store.u_sram_w0_d1.u_macro_155`` to that SRAM's
+``A_BIST_ADDR[5]``, 90 um away beyond the halo. The stricter deck gives the tie cell's diffusion no credit, and
+every one of the 807 tied SRAM inputs has its own tie cell 20 to 90 um from its pin, so these nets sit near
+the limit on any layout (release 1.3's worst was 202.6). Two kinds of antenna diode on these nets did not
+move the figure (run 42), so the check stays failed on this layout and its cause is open.

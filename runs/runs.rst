@@ -417,10 +417,20 @@ Runs
    * - 41 first release 1.4 layout, signed off at 7.69 and 8.51 ns
      - 2026-12-25
      - 2371a6e (working build, variant t1)
-     - SIGNOFF PASS at both rates (32 checks each), goals 8 of 8 at 7.69 ns
+     - SIGNOFF PASS at both rates (32 checks each), goals 8 of 8 at 7.69 ns; stricter antenna check failed (221.3)
      - +0.344 (slow, sign-off, 7.69 ns)
      - 0.00
      - +0.070 (fast, sign-off)
      - 0
      - 0
      - 610,350 cell area
+   * - 42 antenna diodes on the SRAMs' tie nets (dropped)
+     - 2026-12-25
+     - 3ec1273, 8536919 (variants t2, t3)
+     - Detailed routing; stricter antenna check failed on the same net (221.8, 221.3)
+     - +0.36 (slow, flow's report)
+     - 0.00
+     - not signed off
+     - 0
+     - 0
+     - not recorded

@@ -1,12 +1,10 @@
 # REPAIR AFTER HOLD BUFFERS
 # Hold repair puts delay cells at the driving end of long nets, the SRAM inputs among them, after the slew and
-# capacitance repair has run. SRAM inputs on long wires get a buffer at their pins first, and the SRAMs' tie nets
-# an antenna diode outside the halo. Both repairs then run again on the global-route parasitics, and the nets of moved or added
-# cells are routed again.
+# capacitance repair has run. SRAM inputs on long wires get a buffer at their pins first. Both repairs then run
+# again on the global-route parasitics, and the nets of moved or added cells are routed again.
 global_route -start_incremental
 estimate_parasitics -global_routing
 source flow/scripts/sram_inputs.tcl
-source flow/scripts/sram_ties.tcl
 estimate_parasitics -global_routing
 repair_design_helper
 repair_timing_helper
