@@ -19,9 +19,11 @@ Release 1.4 is a 130 MHz speed grade of release 1.3: the same function,
 outline, pins and pin order, placed and routed again and closed at 7.69 ns,
 so that a step takes 39 x 7.69 = 299.91 ns where release 1.3 took 332 ns.
 The same layout is also signed off at release 1.3's 8.51 ns, for a top that
-keeps 117.5 MHz. The port budgets are unchanged. The first 1.4 layout gave
+keeps 117.5 MHz. The port budgets are unchanged. The 1.4 layout gave
 `SIGNOFF PASS` at both rates, 32 checks each with the goals of 1.4 met (run
-41), and a clean clone of the same sources built it byte for byte.
+41), and a clean clone of the same sources built it byte for byte. One
+project check fails on it: the stricter antenna check reads 221.3 at one
+SRAM input, against 220 (see the open list).
 
 - Release 1.3's routed layout was timed at 7.69 ns first (`make retime`, run
   40). It failed in two classes: `wave_in_valid` by 0.570 ns (6 endpoints),
@@ -111,7 +113,7 @@ row says otherwise.
 | Cells | about 30,000 | 31,309 synthesized, 39,840 placed, 609,232 um2 | 31,284 synthesized, 39,892 placed, 610,350 um2 |
 | Decap, spares | at least 886 pF and 290 spares | 886.0 pF; 290 spares in 29 groups | 886.0 pF; 290 spares in the same 29 groups (`doc/spares.rst`) |
 | DRC (main and extra rules), LVS | clean | clean | clean |
-| Antennas, stricter deck (`make antenna`) | ratio at most 220 | worst 202.6 | see run 42 |
+| Antennas, stricter deck (`make antenna`) | ratio at most 220 | worst 202.6 | **fails**: worst 221.3 at one SRAM input (run 41; open) |
 | Coverage | 90 % lines and branches | 100 % / 100 % | 100 % / 100 % |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 at 7.69 ns; 27 of 30, 19 of 20 at 8.51 ns |
 | SRAM production pattern (`make arraytest`, CI) | every reachable bit at 0 and 1 | 100 % of each coefficient SRAM, 56.25 % of the ring SRAM | same, at 7.69 ns |
@@ -123,6 +125,14 @@ with the table in `runs/runs.rst`, and the sign-off figures in
 
 ## Open, weak or not checked
 
+- **The stricter antenna check fails on release 1.4's layout.** The tied
+  BIST input `A_BIST_ADDR[5]` of `u_coef_store.u_sram_w0_d1` reads a ratio
+  of 221.3, above the 220 that may stand (200 is the deck's limit), so
+  `make signoff` exits with a failure although both sign-off runs pass.
+  Release 1.3's routes of the same net had no marker. Antenna diodes on the
+  807 tie nets of the SRAM inputs, beside the tie cells or in line with the
+  pins, left the figure unchanged to the last digit, and the cause is not
+  found (run 42). The kit's own antenna deck, which sign-off runs, passes.
 - The function is release 1.2's, so its open items stay: a pair that stays
   enabled across a change restarts with the others and reads zero for its
   delay, and a partner that keeps running with the old pairs is not
