@@ -836,5 +836,9 @@ Known weaknesses
 - Fill is the chip's, and its coupling is not in the macro's timing.
 - Ring bits 36 to 63 are not tested by the production pattern.
 - The views were not tried in a top-level run.
-- The scan flush, the floorplan and scan target check and the stricter
-  antenna deck have not been run on run 41's layout.
+- The stricter copy of the kit's antenna deck fails on one net of run 41's
+  layout: the tied ``A_BIST_ADDR[5]`` of ``u_coef_store.u_sram_w0_d1``
+  reads 221.3, above the 220 that the project lets stand (the deck's limit
+  is 200). The kit's own deck passes. Diodes on the SRAMs' tie nets did not
+  move the figure, and the cause is open (run 42). The scan flush and the
+  floorplan and scan target check pass on this layout.
