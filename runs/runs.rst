@@ -434,3 +434,13 @@ Runs
      - 0
      - 0
      - not recorded
+   * - 43 make release from a clean checkout of 0df31fe
+     - 2026-12-25
+     - 0df31fe (clean clone)
+     - SIGNOFF PASS at 7.69 and 8.51 ns (33 checks each), release bars PASS by hand; stricter antenna check failed (221.3); layout byte for byte run 41's
+     - +0.344 (slow, sign-off)
+     - 0.00
+     - +0.070 (fast, sign-off)
+     - 0
+     - 0
+     - 610,350 cell area

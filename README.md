@@ -19,11 +19,13 @@ Release 1.4 is a 130 MHz speed grade of release 1.3: the same function,
 outline, pins and pin order, placed and routed again and closed at 7.69 ns,
 so that a step takes 39 x 7.69 = 299.91 ns where release 1.3 took 332 ns.
 The same layout is also signed off at release 1.3's 8.51 ns, for a top that
-keeps 117.5 MHz. The port budgets are unchanged. The 1.4 layout gave
-`SIGNOFF PASS` at both rates, 32 checks each with the goals of 1.4 met (run
-41), and a clean clone of the same sources built it byte for byte. One
-project check fails on it: the stricter antenna check reads 221.3 at one
-SRAM input, against 220 (see the open list).
+keeps 117.5 MHz. The port budgets are unchanged. `make release` from a
+clean checkout of commit 0df31fe rebuilt run 41's layout byte for byte and
+gave `SIGNOFF PASS` in both configurations, 33 checks each with the goals of
+1.4 met, and every project check passed but one: the stricter antenna check
+reads 221.3 at one SRAM input, against 220 (see the open list). `make
+release` therefore stopped before its release bars, which passed when run
+by hand on the same checkout (run 43). Release 1.4 is not released.
 
 - Release 1.3's routed layout was timed at 7.69 ns first (`make retime`, run
   40). It failed in two classes: `wave_in_valid` by 0.570 ns (6 endpoints),
@@ -88,8 +90,8 @@ Release 1.2 is release 1.1's layout with a metal-only ECO (run 29), release
 ## Targets and results
 
 Release 1.3 from runs 38 and 39 (commits f2c13e3 and dfee4b1), release 1.4
-from run 41 (commit 2371a6e's sources, signed off at both rates), unless the
-row says otherwise.
+from runs 41 and 43 (the same layout, signed off at both rates in each),
+unless the row says otherwise.
 
 | Target | Limit | Release 1.3 | Release 1.4 |
 |---|---|---|---|
@@ -113,7 +115,7 @@ row says otherwise.
 | Cells | about 30,000 | 31,309 synthesized, 39,840 placed, 609,232 um2 | 31,284 synthesized, 39,892 placed, 610,350 um2 |
 | Decap, spares | at least 886 pF and 290 spares | 886.0 pF; 290 spares in 29 groups | 886.0 pF; 290 spares in the same 29 groups (`doc/spares.rst`) |
 | DRC (main and extra rules), LVS | clean | clean | clean |
-| Antennas, stricter deck (`make antenna`) | ratio at most 220 | worst 202.6 | **fails**: worst 221.3 at one SRAM input (run 41; open) |
+| Antennas, stricter deck (`make antenna`) | ratio at most 220 | worst 202.6 | **fails**: worst 221.3 at one SRAM input (runs 41 to 43; open) |
 | Coverage | 90 % lines and branches | 100 % / 100 % | 100 % / 100 % |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 at 7.69 ns; 27 of 30, 19 of 20 at 8.51 ns |
 | SRAM production pattern (`make arraytest`, CI) | every reachable bit at 0 and 1 | 100 % of each coefficient SRAM, 56.25 % of the ring SRAM | same, at 7.69 ns |
@@ -201,8 +203,8 @@ proofs`) and the equivalence of the modules changed since release 1.3
 (`make equiv`), takes the flow through global placement with its own checks
 of the constraints and supplies, runs `signoff run --early` on the placed
 database, checks the floorplan and scan targets on the detailed placement,
-and runs the four-state reset simulation. It took 17 minutes at 4 threads on
-a clean clone of 2371a6e, beside a layout run.
+and runs the four-state reset simulation. It took 13 minutes at 4 threads on
+a clean clone of a835960, beside a layout run.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS, writes the
 hand-off views, runs the full `signoff` at 7.69 ns and, in a second
