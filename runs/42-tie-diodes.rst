@@ -22,20 +22,25 @@ its pin (``t3``)
 Both variants met setup to the flow's 0.1 ns margin at global route with no
 overflow, and the flow's final report read +0.36 ns of setup.
 
-The stricter copy of the kit's deck credits a diffusion only from the metal
-level at which the gate first reaches it, layer by layer, and never as a
-whole net. The first fix assumed that the route joined the tie cell's end
-only through Metal4, and put the diode there. The second put the diode at the
-halo's edge in line with the pin (median 47 um from it), where the router
-joined it on Metal2 with one Metal3 jog. Neither moved the figure, and the
-ratios after Metal2 (208.118) and after Metal3 (221.327) are the same to the
-last digit in runs 41 and ``t3``, although their routes between the halo and
-the pin differ by 0.84 um of Metal2. The same deck on the kit's SRAM alone,
-with its pins open, gives no marker. The common part of the two routes is
-the last 10 um at the pin, with a jog between two Metal2 tracks at
-y = 1072.8 um, where release 1.3's route of the same net jogged 2 um from the
-pin and had no marker. Why the deck stops counting the route at that jog,
-while sign-off's LVS finds the net whole, was not found. The cause is open.
+The stricter copy of the kit's deck credits a contacted diffusion only from
+the metal level at which the gate first reaches it, stage by stage, so each
+stage's metal counts until the net joins a diffusion. The first fix assumed
+that the route joined the tie cell's end only on a high layer, and the second
+put the diode at the halo's edge in line with the pin (median 47 um from
+it), where the router joined it on Metal2 with a Metal3 jog. The ratios after
+Metal2 (208.118) and after Metal3 (221.327) are the same to the last digit in
+runs 41 and ``t3``. Their routes differ in shape but not in length: both run
+50.59 um of Metal2 and 14.88 um of Metal3 between the same two points, tie
+cell to pin. That the Metal3 stage still adds to the ratio means that the
+flagged gate had reached no diffusion after Metal3, although the route joins
+the tie cell, and in ``t3`` the diode, through Via1 below it. The same deck
+on the kit's SRAM alone, with its pins open, gives no marker, and neither
+does a clip of the layout around the pin (x 380 to 520 um, y 1000 um to the
+top), so the flagged gate's net reaches beyond that window. The check maps a
+marker to the nearest pin, so the gate may belong to another net of the
+SRAM than ``A_BIST_ADDR[5]``. The next step is to extract the flagged gate's
+net with the deck's own connectivity and list its shapes by layer. The cause
+is open.
 
 Commits 3ec1273 and 8536919 carried the two fixes, and both clean builds
 started from them were stopped. The script and its hook were removed again.

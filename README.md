@@ -131,10 +131,12 @@ with the table in `runs/runs.rst`, and the sign-off figures in
   BIST input `A_BIST_ADDR[5]` of `u_coef_store.u_sram_w0_d1` reads a ratio
   of 221.3, above the 220 that may stand (200 is the deck's limit), so
   `make signoff` exits with a failure although both sign-off runs pass.
-  Release 1.3's routes of the same net had no marker. Antenna diodes on the
-  807 tie nets of the SRAM inputs, beside the tie cells or in line with the
-  pins, left the figure unchanged to the last digit, and the cause is not
-  found (run 42). The kit's own antenna deck, which sign-off runs, passes.
+  Release 1.3's layout had no such marker. Antenna diodes on the 807 tie
+  nets of the SRAM inputs, beside the tie cells or in line with the pins,
+  left the figure unchanged to the last digit, and the cause is not found
+  (run 42). The check names the pin nearest to a marker, so the flagged gate
+  may sit on another net of the SRAM. The kit's own antenna deck, which
+  sign-off runs, passes.
 - The function is release 1.2's, so its open items stay: a pair that stays
   enabled across a change restarts with the others and reads zero for its
   delay, and a partner that keeps running with the old pairs is not
