@@ -411,7 +411,7 @@ for them.
      - The plan gives the routed figure of the 1.4 layout.
      - ``make worst-paths`` class ``stall register to clock-gate enables``
    * - G-4
-     - The plan estimated the lead's gain at the SRAM inputs' hold at fast as
+     - The plan estimated the SRAM lead's gain at the SRAM inputs' hold at fast as
        0.08 to 0.13 ns. Routed, the SRAM pins lead their earliest input
        registers by 0.04 to 0.06 ns at fast, and the worst SRAM input hold is
        +0.070 ns, no better than release 1.3's +0.068 ns.

@@ -42,5 +42,8 @@ SRAM than ``A_BIST_ADDR[5]``. The next step is to extract the flagged gate's
 net with the deck's own connectivity and list its shapes by layer. The cause
 is open.
 
+``42-tie-diodes-layout.png`` shows variant ``t3``. The diodes (grey, in the
+rows just outside each SRAM's halo) are too small to tell apart at this scale.
+
 Commits 3ec1273 and 8536919 carried the two fixes, and both clean builds
 started from them were stopped. The script and its hook were removed again.

@@ -47,4 +47,7 @@ PASS`` with 33 checks in 10 minutes.
 
 The worst paths by class at slow equal run 41's (``wave_*`` in +0.817 ns,
 APB crossing +0.436 ns, SRAM read +0.360 ns, register to register
-+0.344 ns). Release 1.4 is this layout, with the stricter antenna check open.
++0.344 ns). The clock tree picture of this build equals
+``41-release-1.4-clock-tree.png`` byte for byte, and the layout picture is
+``41-release-1.4-layout.png``, since the layout is the same. Release 1.4 is
+this layout, with the stricter antenna check open.

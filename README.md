@@ -90,8 +90,11 @@ Release 1.2 is release 1.1's layout with a metal-only ECO (run 29), release
 ## Targets and results
 
 Release 1.3 from runs 38 and 39 (commits f2c13e3 and dfee4b1), release 1.4
-from runs 41 and 43 (the same layout, signed off at both rates in each),
-unless the row says otherwise.
+from runs 41 and 43 (commit 2371a6e's sources in the working build, and a
+clean checkout of commit 0df31fe, the same layout byte for byte, signed off
+at both rates in each), unless the row says otherwise. Coverage and mutants
+of release 1.4 are run 43's sign-off. The one target that release 1.4 misses
+is the stricter antenna check, which is open.
 
 | Target | Limit | Release 1.3 | Release 1.4 |
 |---|---|---|---|
