@@ -8,7 +8,11 @@ export SDC_FILE = constraints/flow.sdc
 # The SRAM views are taken from the kit itself, which sign-off reads too, not from the platform's copies.
 SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM).lef
+# The flow reads a run-time copy of the SRAM's LEF in which each input's gate area is lowered by the wiring that the
+# pin carries inside the macro, which OpenROAD's antenna repair would otherwise leave out
+# (flow/scripts/sram_antenna_lef.py, written by flow/flow.mk before the floorplan).
+SRAM_ANTENNA_LEF = $(abspath build/flow/sram/$(SRAM)_antenna.lef)
+export ADDITIONAL_LEFS = $(SRAM_ANTENNA_LEF)
 export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds
 export ADDITIONAL_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_typ_1p20V_25C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_typ_1p20V_25C.lib

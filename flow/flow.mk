@@ -6,14 +6,25 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 flow_results = build/flow/results/ihp-sg13g2/huahine_sss/$(FLOW_VARIANT)
 GP_ODB = $(flow_results)/3_3_place_gp.odb
 
-.PHONY: synth floorplan place-gp place ci-flow targets targets-fault layout-png
+.PHONY: synth floorplan place-gp place ci-flow targets targets-fault layout-png sram-antenna-lef
 
 # STAGES
-synth:
+# The SRAM LEF that the flow reads, with each input's gate area lowered by the macro's inner wiring
+# (flow/config.mk). Rewritten whenever its generator or the kit's LEF changes.
+sram_antenna_lef = build/flow/sram/RM_IHPSG13_1P_512x64_c2_bm_bist_antenna.lef
+kit_sram_lef = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+flow_tech_lef = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+$(sram_antenna_lef): flow/scripts/sram_antenna_lef.py $(kit_sram_lef) $(flow_tech_lef)
+	mkdir -p $(dir $@)
+	$(PYTHON) flow/scripts/sram_antenna_lef.py $(kit_sram_lef) $(flow_tech_lef) $@
+
+sram-antenna-lef: $(sram_antenna_lef)
+
+synth: $(sram_antenna_lef)
 	$(flow_make) synth
 	$(flow_make) run-yosys RUN_YOSYS_ARGS="-q -c flow/scripts/check_synth.tcl"
 
-floorplan: synth
+floorplan: synth $(sram_antenna_lef)
 	$(flow_make) floorplan
 
 place-gp: floorplan

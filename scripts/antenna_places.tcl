@@ -3,12 +3,13 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
 # INSTANCES BY AREA
-# Each instance is filed under every 20 um tile that its outline touches.
+# Each instance is filed under every 20 um tile that its outline, widened by the reach below, touches.
 set tile [expr {20 * $units}]
+set reach [expr {round(0.5 * $units)}]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  for {set x [expr {[$box xMin] / $tile}]} {$x <= [$box xMax] / $tile} {incr x} {
-    for {set y [expr {[$box yMin] / $tile}]} {$y <= [$box yMax] / $tile} {incr y} {
+  for {set x [expr {([$box xMin] - $reach) / $tile}]} {$x <= ([$box xMax] + $reach) / $tile} {incr x} {
+    for {set y [expr {([$box yMin] - $reach) / $tile}]} {$y <= ([$box yMax] + $reach) / $tile} {incr y} {
       lappend tiles($x,$y) $inst
     }
   }
@@ -39,8 +40,10 @@ proc drivers {net} {
 }
 
 # MARKERS
-# A marker is a gate. Its pin is the input of the instance under it whose pin shapes lie nearest, which for an
-# SRAM is the pin below the input stage on the macro's edge.
+# Each point is a gate in a standard cell, or the point where a macro gate's net reaches the macro's outline
+# (scripts/check_antenna.py). Its pin is the input of the instance under it whose pin shapes lie nearest. A point on
+# a macro's outline may lie in the GDS's outline and outside the LEF's by up to half a micron, so instances are
+# taken within that distance.
 set points [open $::env(ANTENNA_POINTS)]
 set places [open $::env(ANTENNA_PLACES) w]
 while {[gets $points line] >= 0} {
@@ -52,7 +55,8 @@ while {[gets $points line] >= 0} {
   if {[info exists tiles($key)]} {
     foreach inst $tiles($key) {
       set box [$inst getBBox]
-      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      if {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach && $y >= [$box yMin] - $reach &&
+          $y <= [$box yMax] + $reach} {
         lappend under $inst
       }
     }

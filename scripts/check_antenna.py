@@ -155,10 +155,30 @@ def read_markers(report, top):
     return markers
 
 
-# The top-level instance of the GDS under each marker, by its cell's name.
-def gds_cells(gds, top, markers):
-    layout = db.Layout()
-    layout.read(gds)
+# The outline of the kit's SRAM under a marker, searched through cells that are neither standard cells nor SRAMs.
+def macro_under(cell, box, trans, depth=0):
+    if depth > 16:
+        return None
+    for instance in cell.each_overlapping_inst(trans.inverted() * box):
+        name = instance.cell.name
+        if name.startswith(STDCELL_PREFIX):
+            continue
+        for placement in instance.dcell_inst.each_cplx_trans():
+            outer = trans * placement
+            inner = instance.cell.dbbox()
+            if name.startswith(MACRO_PREFIX):
+                outline = outer * inner
+                if outline.overlaps(box) or outline.contains(box.center()):
+                    return outline
+            else:
+                found = macro_under(instance.cell, box, outer, depth + 1)
+                if found is not None:
+                    return found
+    return None
+
+
+# The top-level instance of the GDS under each marker, by its cell's name, and the outline of an SRAM under it.
+def gds_cells(layout, top, markers):
     cell = layout.cell(top)
     if cell is None:
         raise CheckError("the GDS has no cell %s" % top)
@@ -167,14 +187,103 @@ def gds_cells(gds, top, markers):
         for instance in cell.each_overlapping_inst(marker["box"]):
             names.add(instance.cell.name)
         marker["gds_cell"] = " ".join(sorted(names)) or "-"
+        marker["macro_box"] = macro_under(cell, marker["box"], db.DCplxTrans())
+
+
+# GDS layers of the kit's deck, and the order in which it joins them
+GDS_LAYERS = {
+    "activ": (1, 0), "gatpoly": (5, 0), "cont": (6, 0), "nsd_block": (7, 21), "psd": (14, 0),
+    "Metal1": (8, 0), "Via1": (19, 0), "Metal2": (10, 0), "Via2": (29, 0), "Metal3": (30, 0), "Via3": (49, 0),
+    "Metal4": (50, 0), "Via4": (66, 0), "Metal5": (67, 0), "TopVia1": (125, 0), "TopMetal1": (126, 0),
+    "TopVia2": (133, 0), "TopMetal2": (134, 0),
+}
+STACK = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1",
+         "TopVia2", "TopMetal2"]
+STDCELL_PREFIX = "sg13g2_"
+MACRO_PREFIX = "RM_IHPSG13_"
+# The width of the strip inside a macro's outline in which its pins lie
+EDGE_UM = 0.3
+
+
+def extract_window(layout, top, window, threads):
+    # A flat extraction of the window with the deck's connectivity: gates, their poly and contacted diffusion, and
+    # every metal and via up to TopMetal2.
+    cell = layout.cell(top)
+    box = window.to_itype(layout.dbu)
+    l2n = db.LayoutToNetlist(top, layout.dbu)
+    l2n.threads = threads
+    regions = {}
+    for name, (number, datatype) in GDS_LAYERS.items():
+        index = layout.find_layer(number, datatype)
+        region = db.Region()
+        if index is not None:
+            region = db.Region(db.RecursiveShapeIterator(layout, cell, index, box, True)) & db.Region(box)
+        regions[name] = region
+    gate = regions["gatpoly"] & regions["activ"]
+    poly_on_field = regions["gatpoly"] - regions["activ"]
+    diffusion = regions["activ"] - regions["gatpoly"]
+    diode = (diffusion - (regions["psd"] + regions["nsd_block"])) + (diffusion & regions["psd"])
+    layers = {"gate": gate, "poly_on_field": poly_on_field, "diode": diode, "cont": regions["cont"]}
+    for name in STACK:
+        layers[name] = regions[name]
+    for name, region in layers.items():
+        l2n.register(region, name)
+        l2n.connect(region)
+    l2n.connect(poly_on_field, gate)
+    l2n.connect(gate, layers["cont"])
+    l2n.connect(poly_on_field, layers["cont"])
+    l2n.connect(diode, layers["cont"])
+    previous = layers["cont"]
+    for name in STACK:
+        l2n.connect(previous, layers[name])
+        previous = layers[name]
+    l2n.extract_netlist()
+    return l2n, layers
+
+
+# For each gate inside a macro, the points where its net's metal reaches the macro's outline: the pin that the
+# outer route joins. The gate's nearest pin need not be that pin, since the macro's own wire from pin to gate may
+# run sideways (run 44: a gate beside A_BIST_ADDR[5] hangs on A_ADDR[4]). The wire from pin to gate lies inside
+# the macro, so one extraction of the macro's outline serves all of its gates.
+def edge_points(layout, top, macro, group, threads):
+    window = macro.enlarged(1.0, 1.0)
+    l2n, layers = extract_window(layout, top, window, threads)
+    outline = db.Region(macro.to_itype(layout.dbu))
+    strip = outline - db.Region(macro.enlarged(-EDGE_UM, -EDGE_UM).to_itype(layout.dbu))
+    for marker in group:
+        center = marker["box"].center()
+        gates = layers["gate"] & db.Region(marker["box"].to_itype(layout.dbu))
+        net = None
+        for piece in gates.each():
+            inside = piece.bbox().center()
+            if piece.inside(inside):
+                net = l2n.probe_net(layers["gate"], inside)
+                if net is not None:
+                    break
+        if net is None:
+            raise CheckError("no gate found under the marker at (%.3f, %.3f)" % (center.x, center.y))
+        metal = db.Region()
+        for name in STACK:
+            metal += l2n.shapes_of_net(net, layers[name], True)
+        points = []
+        for piece in (metal & strip).merged().each():
+            box = piece.bbox().to_dtype(layout.dbu)
+            points.append((box.center().x, box.center().y))
+        if not points:
+            raise CheckError("the net of the gate at (%.3f, %.3f) does not reach its macro's outline" % (
+                center.x, center.y))
+        marker["edge_points"] = sorted(points)
 
 
 def odb_places(odb, out_dir, markers):
+    # A marker in a standard cell is looked up at the gate, one in a macro at the first point where its net
+    # reaches the macro's outline.
     requests = os.path.join(out_dir, "antenna_points.tsv")
     answers = os.path.join(out_dir, "antenna_places.tsv")
     with open(requests, "w") as handle:
         for index, marker in enumerate(markers):
-            handle.write("%d\t%.4f\t%.4f\n" % (index, marker["x"], marker["y"]))
+            x, y = marker["edge_points"][0] if marker.get("edge_points") else (marker["x"], marker["y"])
+            handle.write("%d\t%.4f\t%.4f\n" % (index, x, y))
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "antenna_places.tcl")
     environment = dict(os.environ, ANTENNA_DB=odb, ANTENNA_POINTS=requests, ANTENNA_PLACES=answers)
     log = os.path.join(out_dir, "antenna_places.log")
@@ -212,7 +321,15 @@ def main():
         deck = write_deck(options.out)
         report = run_deck(deck, options.gds, options.top, options.out, options.threads, options.timeout)
         markers = read_markers(report, options.top)
-        gds_cells(options.gds, options.top, markers)
+        layout = db.Layout()
+        layout.read(options.gds)
+        gds_cells(layout, options.top, markers)
+        macros = {}
+        for marker in markers:
+            if marker["macro_box"] is not None:
+                macros.setdefault(str(marker["macro_box"]), []).append(marker)
+        for group in macros.values():
+            edge_points(layout, options.top, group[0]["macro_box"], group, options.threads)
         if options.odb and markers:
             odb_places(options.odb, options.out, markers)
     except (CheckError, subprocess.CalledProcessError, RuntimeError) as error:
@@ -221,8 +338,10 @@ def main():
 
     markers.sort(key=lambda marker: (marker["verdict"] != "over", -(marker["ratio"] or 0.0), marker["x"], marker["y"]))
     table = os.path.join(options.out, "antenna_markers.tsv")
-    columns = ["rule", "ratio", "limit", "verdict", "x", "y", "gds_cell", "instance", "master", "pin", "net", "driver",
-               "note"]
+    columns = ["rule", "ratio", "limit", "verdict", "x", "y", "gds_cell", "edge", "instance", "master", "pin", "net",
+               "driver", "note"]
+    for marker in markers:
+        marker["edge"] = " ".join("%.3f,%.3f" % point for point in marker.get("edge_points") or []) or "-"
     with open(table, "w") as handle:
         handle.write("\t".join(columns) + "\n")
         for marker in markers:
@@ -241,7 +360,11 @@ def main():
         verdict = "over" if any(marker["verdict"] == "over" for marker in group) else "stands"
         rules = ", ".join("%s %s" % (marker["rule"], "%.1f" % marker["ratio"] if marker["ratio"] is not None else "-")
                           for marker in group)
-        place = "(%.2f, %.2f) in %s" % (first["x"], first["y"], first["gds_cell"])
+        place = "(%.2f, %.2f)" % (first["x"], first["y"])
+        if first.get("edge_points"):
+            place += ", whose net reaches the SRAM's outline at %s," % " ".join(
+                "(%.2f, %.2f)" % point for point in first["edge_points"])
+        place += " in %s" % first["gds_cell"]
         if "instance" in first:
             place += ", %s (%s) pin %s, net %s driven by %s" % (
                 first["instance"], first["master"], first["pin"], first["net"], first["driver"])

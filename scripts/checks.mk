@@ -16,7 +16,8 @@ antenna:
 
 # The check on a small layout of four inverters and an SRAM must fail, with status 1 and not an error, on the plate
 # without a diode, on the plate whose diode joins only through Metal3 and on the plate at the SRAM's data input.
-# The smaller plate stands and the diode on Metal2 protects its gate.
+# The smaller plate stands and the diode on Metal2 protects its gate. The SRAM's gates are traced, through the
+# macro's own wiring, to the point where their net meets the macro's outline: the middle of A_DIN[11] on the edge.
 ANTENNA_FAULT_OUT = $(ANTENNA_OUT)-fault
 
 antenna-fault:
@@ -29,6 +30,8 @@ antenna-fault:
 	grep -q -E '^OVER .* in case_plate$$' $(ANTENNA_FAULT_OUT)/check.log
 	grep -q -E '^OVER .* in case_diode_above$$' $(ANTENNA_FAULT_OUT)/check.log
 	grep -q -E '^OVER .* in case_sram_input$$' $(ANTENNA_FAULT_OUT)/check.log
+	test "$$(grep -c -E "^OVER .* whose net reaches the SRAM's outline at \(127\.06, 99\.93\), in case_sram_input$$" \
+	  $(ANTENNA_FAULT_OUT)/check.log)" = 2
 	grep -q -E '^STANDS .* in case_small_plate$$' $(ANTENNA_FAULT_OUT)/check.log
 	! grep -q -E ' in case_diode$$' $(ANTENNA_FAULT_OUT)/check.log
 
