@@ -4,8 +4,8 @@ Huahine-SSS integration notes
 The chip carries four Huahine-SSS macros and the line-exchange fabric between
 them. These notes give what the top level needs to place, power, clock, time
 and test the four copies from the hand-off views, beyond the interface note.
-They describe release 1.4, the layout of run 41. A figure that names no run is
-run 41's, from its sign-off at 7.69 ns or at 8.51 ns, its clock report, its
+They describe release 1.4, the layout of run 45. A figure that names no run is
+run 45's, from its sign-off at 7.69 ns or at 8.51 ns, its clock report, its
 power breakdown, its worst-path report or the check of its views.
 
 Release 1.4 is a speed grade of release 1.3. It runs ``clk`` at 7.69 ns
@@ -27,10 +27,10 @@ The top takes the following from release 1.4 in place of release 1.3's:
   at either rate.
 - The insertion delay and skew at both corners (Clocks and resets below).
 
-Sign-off gave ``SIGNOFF PASS`` in both configurations, with 32 checks each and
-levels and record not applicable. Its frozen check found no change of pins,
-pin order or outline against release 1.3's layout. The goals of each
-configuration:
+Sign-off gave ``SIGNOFF PASS`` in both configurations, with 33 checks each
+(the record check included) and levels not applicable. Its frozen check found
+no change of pins, pin order or outline against release 1.3's layout. The goals
+of each configuration:
 
 .. list-table::
    :header-rows: 1
@@ -103,15 +103,15 @@ chip's own drop adds to ours.
      - 11.33 mW
    * - Four instances
      - 48.45 mW
-     - 45.30 mW
+     - 45.31 mW
    * - Static IR drop, VDD (limit 3 % per rail)
-     - 0.0495 % (0.594 mV)
-     - 0.0448 % (0.537 mV)
+     - 0.0497 % (0.596 mV)
+     - 0.0448 % (0.538 mV)
    * - Static IR drop, VSS
-     - 0.0395 % (0.474 mV)
-     - 0.0358 % (0.429 mV)
+     - 0.0397 % (0.476 mV)
+     - 0.0359 % (0.431 mV)
 
-The rows hold 22,100 ``sg13g2_decap_8`` and 5,667 ``sg13g2_decap_4``, which
+The rows hold 22,101 ``sg13g2_decap_8`` and 5,665 ``sg13g2_decap_4``, which
 give 886.0 pF. Decap and fill leak 19.7 uW at typical.
 
 The workload is the bench run ``workload``, which takes 462.1 us at 7.69 ns
@@ -129,31 +129,31 @@ given beside release 1.3's (run 38):
    * - Clock network
      - 3.049
      - 3.277
-     - 3.585
+     - 3.584
    * - Sequential
      - 3.186
-     - 3.191
+     - 3.192
      - 3.426
    * - Combinational
      - 1.371
-     - 1.360
-     - 1.452
+     - 1.362
+     - 1.453
    * - Macro (five SRAMs)
      - 3.497
      - 3.497
      - 3.649
    * - Total
      - 11.104
-     - 11.326
-     - 12.112
+     - 11.327
+     - 12.113
    * - Of it leakage
      - 0.029
      - 0.029
      - 0.029
    * - Four instances
      - 44.416
-     - 45.304
-     - 48.447
+     - 45.309
+     - 48.453
 
 At 8.51 ns the flops, logic and SRAMs take within 0.02 mW of release 1.3's
 figures. The clock network takes 0.23 mW more, because the tree has 72 more
@@ -178,12 +178,12 @@ power-breakdown``, run 38's sign-off for release 1.3):
      - 0.270
    * - Flops
      - 3.186
-     - 3.191
+     - 3.192
      - 3.426
    * - Combinational
      - 1.351
-     - 1.340
-     - 1.432
+     - 1.342
+     - 1.433
    * - SRAMs
      - 3.497
      - 3.497
@@ -194,8 +194,8 @@ power-breakdown``, run 38's sign-off for release 1.3):
      - 0.020
    * - Total
      - 11.104
-     - 11.326
-     - 12.112
+     - 11.327
+     - 12.113
 
 The decap was sized at ten times the capacitance switched per cycle at
 release 1.0's power (plan, Power grid). At 12.11 mW and 130 MHz it is 13.7
@@ -265,24 +265,24 @@ the ``sg13g2_buf_4`` of the constraints at the pin and the late derate
      - Skew
      - Mean at the registers (sign-off)
    * - ``clk``, slow, 1.08 V, 125 C
-     - 2.102 ns
-     - 1.626 ns
-     - 0.476 ns
-     - 1.859 ns
+     - 2.106 ns
+     - 1.622 ns
+     - 0.485 ns
+     - 1.861 ns
    * - ``clk``, fast, 1.32 V, -40 C
-     - 0.839 ns
-     - 0.643 ns
-     - 0.196 ns
-     - 0.740 ns
+     - 0.842 ns
+     - 0.642 ns
+     - 0.200 ns
+     - 0.741 ns
    * - ``apb_clk``, slow
-     - 0.996 ns
-     - 0.949 ns
-     - 0.048 ns
-     - 0.924 ns
+     - 0.992 ns
+     - 0.948 ns
+     - 0.044 ns
+     - 0.922 ns
    * - ``apb_clk``, fast
-     - 0.405 ns
+     - 0.403 ns
      - 0.385 ns
-     - 0.020 ns
+     - 0.019 ns
      - 0.375 ns
 
 The tree does not depend on the rate, and sign-off gives the same mean
@@ -293,14 +293,14 @@ other flop.
 From release 1.4 on, each SRAM clock pin has a head of its own beside the pin,
 padded so that the SRAM is clocked 0.2 to 0.31 ns ahead of the latest register
 head at placement (plan, Clock tree). The lead gives the SRAM read stage the
-time it needs at 7.69 ns (+0.360 ns on the worst read path at slow). It also
+time it needs at 7.69 ns (+0.359 ns on the worst read path at slow). It also
 raises the skew over flops and SRAM pins. The earliest ``clk`` sink at both
 corners is now the clock pin of ``u_coef_store.u_sram_w0_d1``, and the skew at
-slow is 0.476 ns where release 1.3 had 0.294 ns. Routed, the leads are larger
+slow is 0.485 ns where release 1.3 had 0.294 ns. Routed, the leads are larger
 than the placement figure (design review G-1). The latest sink is
 ``u_ring.g_wave[2].wave_q[6]`` at slow and
 ``g_upper_lanes.u_lane_7/row_carry_q[2]`` at fast. The worst clock pin slew is
-81.7 ps at typical, against sign-off's 150 ps.
+80.6 ps at typical, against sign-off's 150 ps.
 
 The tree below each clock gate is the project's own. Every flop clock pin
 sits four cells below the trunk, and every SRAM clock pin is driven by its
@@ -318,8 +318,8 @@ arrival at its clock pin and must add nothing for the tree inside. It must not
 put a ``set_clock_latency`` on the macro's pin or add the insertion delay above
 to the models' arcs, or the tree would be counted twice. At the slow corner,
 for example, ``probe_valid`` rises 3.127 ns after the edge at ``clk`` in the
-block without derates (1.764 ns clock arrival, 0.704 ns clock-to-Q, 0.658 ns
-to the pin), and the slow model gives 3.126 ns at 10 fF (views check). The
+block without derates (1.766 ns clock arrival, 0.704 ns clock-to-Q, 0.657 ns
+to the pin), and the slow model gives 3.127 ns at 10 fF (views check). The
 models also give the tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, which a timer adds to no path and which OpenROAD's
 tree builder takes as the pin's insertion delay. These are rising edges
@@ -332,17 +332,17 @@ without derates:
      - Slow model, min / max
      - Fast model, min / max
    * - ``clk``
-     - 1.379 / 1.832 ns
-     - 0.565 / 0.751 ns
+     - 1.376 / 1.837 ns
+     - 0.564 / 0.755 ns
    * - ``apb_clk``
-     - 0.822 / 0.868 ns
-     - 0.341 / 0.360 ns
+     - 0.822 / 0.864 ns
+     - 0.341 / 0.359 ns
 
 The minimum of ``clk`` is an SRAM clock pin, so it lies further below the
 maximum than in release 1.3 (1.553 / 1.833 ns at slow).
 
 The models assume an ideal edge at ``clk``. The pin loads the top with
-83.7 fF (slow model), and a slower edge makes the internal tree later. On
+83.6 fF (slow model), and a slower edge makes the internal tree later. On
 the tree builder's tree of run 10 the latest register moved out at slow by
 30, 53, 92 and 152 ps for an edge of 0.05, 0.1, 0.2 and 0.4 ns at the pin.
 This was not measured again on release 1.3's or release 1.4's tree. The top
@@ -429,32 +429,32 @@ the rate. Both runs of the report reproduced sign-off's worst setup and hold.
      - Setup, slow, 8.51 ns
      - Hold, fast
    * - ``wave_*`` in (4.3 ns)
-     - +0.817 ns
-     - +1.637 ns
-     - +0.151 ns
-   * - ``wave_*`` out (4.3 ns)
-     - +1.891 ns
-     - +2.711 ns
+     - +0.810 ns
+     - +1.630 ns
      - +0.159 ns
+   * - ``wave_*`` out (4.3 ns)
+     - +1.881 ns
+     - +2.701 ns
+     - +0.161 ns
    * - ``gate_*`` in (3.4 ns)
-     - +2.257 ns
-     - +3.077 ns
+     - +2.241 ns
+     - +3.061 ns
      - +0.121 ns
    * - ``probe_*`` out (3.8 ns)
-     - +2.121 ns
-     - +2.941 ns
-     - +0.198 ns
+     - +2.124 ns
+     - +2.944 ns
+     - +0.200 ns
    * - ``apb_*`` in (9 ns)
-     - +8.846 ns
-     - +8.846 ns
-     - +0.081 ns
+     - +8.851 ns
+     - +8.851 ns
+     - +0.083 ns
    * - ``apb_*`` out (9 ns)
-     - +10.052 ns
-     - +10.052 ns
+     - +10.048 ns
+     - +10.048 ns
      - +0.139 ns
    * - APB crossing into ``clk`` (one compute period)
-     - +0.436 ns
-     - +1.256 ns
+     - +0.480 ns
+     - +1.300 ns
      - not reported
 
 Sign-off's slack in each mode and corner:
@@ -467,25 +467,25 @@ Sign-off's slack in each mode and corner:
      - Typical
      - Fast
    * - ``func``, setup at 7.69 ns
-     - +0.344 ns
-     - +1.722 ns
-     - +2.220 ns
-   * - ``func``, setup at 8.51 ns
-     - +1.164 ns
-     - +2.542 ns
-     - +3.040 ns
-   * - ``func``, hold, both rates
-     - +0.272 ns
-     - +0.157 ns
-     - +0.070 ns
-   * - ``shift``, setup, both rates
-     - +24.668 ns
-     - +26.680 ns
-     - +27.815 ns
-   * - ``shift``, hold, both rates
      - +0.286 ns
-     - +0.161 ns
-     - +0.081 ns
+     - +1.718 ns
+     - +2.217 ns
+   * - ``func``, setup at 8.51 ns
+     - +1.106 ns
+     - +2.538 ns
+     - +3.037 ns
+   * - ``func``, hold, both rates
+     - +0.266 ns
+     - +0.137 ns
+     - +0.054 ns
+   * - ``shift``, setup, both rates
+     - +24.688 ns
+     - +26.693 ns
+     - +27.825 ns
+   * - ``shift``, hold, both rates
+     - +0.268 ns
+     - +0.150 ns
+     - +0.078 ns
 
 The worst setup path at 7.69 ns runs between registers, from
 ``u_sequencer.element_column[0]`` to ``u_lane_0/element_q[7]``. The worst hold
@@ -511,34 +511,34 @@ The largest margin now carried per group, in ps:
      - Setup, fast
      - Hold, fast
    * - ``apb_*``
-     - 85.6
-     - 85.6
-     - 35.1
-     - 35.1
+     - 85.2
+     - 85.2
+     - 35.0
+     - 35.0
    * - ``wave_*``
-     - 133.4
-     - 133.6
-     - 53.7
-     - 54.0
+     - 132.5
+     - 133.2
+     - 53.9
+     - 53.9
    * - ``gate_*``
-     - 134.1
-     - 134.1
-     - 54.2
-     - 54.2
+     - 134.4
+     - 134.4
+     - 54.3
+     - 54.3
    * - ``scan_*``
-     - 128.5
-     - 128.5
+     - 128.4
+     - 128.4
      - 53.0
      - 53.0
    * - ``rst_n``
-     - 120.6
-     - 120.6
-     - 50.4
-     - 50.4
+     - 120.1
+     - 120.1
+     - 50.3
+     - 50.3
 
 Clock-to-output arcs stay as written, because the top's late derate applies
 to them. With 5 % they come within 2 ps of the block's derated arrival, but
-the latest change can be up to 1.27 ps early (``wave_*``, slow), from the
+the latest change can be up to 1.35 ps early (``wave_*``, slow), from the
 wire resistance to the pin. The clock tree paths in the models
 (``min_clock_tree_path``, ``max_clock_tree_path``) are not derated.
 
@@ -578,9 +578,9 @@ hides hold misses at the top.
      - ``write_sdc`` after reading each mode's constraints
 
 The abstract and the two timing models are also committed in ``views/``,
-where they equal run 41's byte for byte. Sign-off's ``rebuilt`` check holds
+where they equal run 45's byte for byte. Sign-off's ``rebuilt`` check holds
 them equal to the built views (Liberty figures within 1 %), and it passed in
-both configurations of run 41. The models are written from the functional
+both configurations of run 45. The models are written from the functional
 constraints with ``set_driving_cell`` turned off, since the writer would
 otherwise count the clock port's driver into every arc and the top would count
 its own driver a second time, and their setup and hold arcs are then raised
@@ -598,7 +598,7 @@ fails), and the clock tree paths. ``make views-check-fault`` shows it failing
 on a LEF pin moved to another layer, on a Metal2 obstruction cut back to
 release 1.3's strip, on a fast model that is the slow one renamed, on the
 writer's model without the derates, and on one hold arc lowered by 10 ps. On
-run 41's views the check passed with no failure. The differences that it does
+run 45's views the check passed with no failure. The differences that it does
 not count as failures are the ideal clock edge, the clock tree paths without
 derates, and these:
 
@@ -646,9 +646,9 @@ both resets come straight from their ports, and every SRAM's ``A_MEN`` is held
 low while ``scan_en`` is high, so shift never touches the arrays. The
 shift-mode slack is in Port timing. ``make scan-flush`` shifts a pattern
 through every chain of the final netlist and compares it at the outputs.
-It passed on release 1.3's netlist (run 38, 4,324 flops) and has not been run
-on run 41's. ``make scan-flush-fault`` shows it failing on a chain with one
-scan input left open. No ATPG patterns were generated, and the capture cycle
+It passed on release 1.3's netlist (run 38) and on run 45's, 4,324 flops each.
+``make scan-flush-fault`` shows it failing on a chain with one scan input left
+open. No ATPG patterns were generated, and the capture cycle
 was not simulated.
 
 Production test of the SRAMs
@@ -729,28 +729,28 @@ difference except the shorter step. Release 1.3's figures are in parentheses
   equivalent to release 1.3's (``make equiv``).
 - Layout: every cell is placed anew. Outline, pins and pin order are release
   1.3's (frozen check, no change). The layout holds 31,284 synthesized cells
-  (31,309), 39,892 placed cells besides the decap (39,840), 610,350 um2 of
+  (31,309), 39,904 placed cells besides the decap (39,840), 610,410 um2 of
   cell area (609,232 um2) and 2.28 m of wire (2.29 m).
 - Abstract: the obstruction covers Metal1 to TopMetal1 over the whole outline,
   where release 1.3's left a 10.71 um strip along the south edge open. Pins and
   their order in the LEF are unchanged.
 - Clock tree: each SRAM clock pin has its own head and pads and leads the
-  registers (Clocks and resets). Insertion and skew of ``clk`` are 2.102 /
-  0.476 ns at slow (2.106 / 0.294 ns) and 0.839 / 0.196 ns at fast (0.855 /
+  registers (Clocks and resets). Insertion and skew of ``clk`` are 2.106 /
+  0.485 ns at slow (2.106 / 0.294 ns) and 0.842 / 0.200 ns at fast (0.855 /
   0.143 ns). The models' ``min_clock_tree_path`` of ``clk`` falls from 1.553
-  to 1.379 ns at slow and from 0.629 to 0.565 ns at fast. The ``clk`` pin
-  load is 83.7 fF (84.9 fF) and the ``apb_clk`` pin load 31.8 fF (21.6 fF),
+  to 1.376 ns at slow and from 0.629 to 0.564 ns at fast. The ``clk`` pin
+  load is 83.6 fF (84.9 fF) and the ``apb_clk`` pin load 31.8 fF (21.6 fF),
   slow models.
 - Power on the workload: 11.33 mW at 8.51 ns (11.10 mW), of it the clock
   network 3.28 mW (3.05 mW), and 12.11 mW at 7.69 ns. The static IR drop is
-  0.0495 % at 7.69 ns (0.046 %).
-- Timing: the worst setup at slow is now between registers, +0.344 ns at
-  7.69 ns and +1.164 ns at 8.51 ns. ``wave_*`` in has +0.817 ns at 7.69 ns,
+  0.0497 % at 7.69 ns (0.046 %).
+- Timing: the worst setup at slow is now between registers, +0.286 ns at
+  7.69 ns and +1.106 ns at 8.51 ns. ``wave_*`` in has +0.810 ns at 7.69 ns,
   where release 1.3's layout had +0.250 ns at 8.51 ns and -0.570 ns at
-  7.69 ns (run 40). The APB crossing has +0.436 ns against its 7.69 ns bound
-  (run 40 on release 1.3: -0.266 ns). The worst hold at fast is +0.070 ns
+  7.69 ns (run 40). The APB crossing has +0.480 ns against its 7.69 ns bound
+  (run 40 on release 1.3: -0.266 ns). The worst hold at fast is +0.054 ns
   (+0.068 ns). The margins carried in the models' check arcs moved by up to
-  90 ps (``wave_*`` setup at slow, 223.4 to 133.4 ps).
+  91 ps (``wave_*`` setup at slow, 223.4 to 132.5 ps).
 - Model arcs that moved most, in ns, slow / fast:
 
   .. list-table::
@@ -761,26 +761,32 @@ difference except the shorter step. Release 1.3's figures are in parentheses
        - Release 1.4
      * - ``wave_in_valid`` setup
        - 1.826 / 0.740
-       - 0.478 / 0.166
+       - 0.481 / 0.168
      * - ``wave_in_valid`` hold
        - 0.702 / 0.266
-       - 0.972 / 0.397
+       - 0.979 / 0.400
      * - ``wave_out_ready`` setup
        - 1.003 / 0.315
-       - 0.276 / 0.076
+       - 0.263 / 0.072
      * - ``wave_out_ready`` hold
        - 0.435 / 0.212
-       - 1.277 / 0.497
+       - 1.281 / 0.496
      * - ``rst_n`` hold
        - 0.532 / 0.223
-       - 0.775 / 0.309
+       - 0.777 / 0.310
      * - ``probe_valid`` rise at 1 fF
        - 2.457 / 0.977
        - 3.072 / 1.161
 
   The ``probe_valid`` register sits at x = 1350 um, about 560 um from its pin
   on the east edge (worst-path report).
-- Decap: 22,100 ``sg13g2_decap_8`` and 5,667 ``sg13g2_decap_4`` (22,147 and
+- Antennas: the stricter copy of the kit's antenna deck finds no marker on
+  the release layout. The first 1.4 layout (run 41) read 221.3 at one SRAM
+  input, above the 220 that may stand, because OpenROAD's antenna repair left
+  out the wiring that each SRAM input carries inside the macro. The flow now
+  reads a copy of the SRAM LEF whose input gate areas are lowered by that
+  wiring (run 44), and the layout holds 124 antenna diodes.
+- Decap: 22,101 ``sg13g2_decap_8`` and 5,665 ``sg13g2_decap_4`` (22,147 and
   5,574), 886.0 pF as before.
 - Spares and scan: the same 290 spares in the same 29 groups at new places,
   and chains of the same lengths (604 or 605 on ``clk``, 95 on ``apb_clk``).
@@ -814,13 +820,13 @@ Known weaknesses
 ----------------
 
 - Routed, the SRAM clock pins lead the registers by more than the plan's
-  0.31 ns, and the skew over flops and SRAM pins is 0.476 ns of the 0.6 ns
+  0.31 ns, and the skew over flops and SRAM pins is 0.485 ns of the 0.6 ns
   limit at slow (design review G-1). The pads are not trimmed after global
   route.
-- The lead did not improve SRAM input hold at fast, which is +0.070 ns with
-  six SRAM inputs within 0.1 ns (design review G-4).
+- The lead did not improve SRAM input hold at fast, which is +0.054 ns with
+  14 SRAM inputs within 0.1 ns (design review G-4).
 - The trunk's leaf buffers drive heads farther apart than the 150 um that the
-  settings aim at (design review T-3). Sign-off's slew limits hold on run 41's
+  settings aim at (design review T-3). Sign-off's slew limits hold on run 45's
   layout.
 - A pair that stays enabled across a change of the pairs restarts with the
   others and reads zero for its delay, and a partner that keeps running with
@@ -830,15 +836,12 @@ Known weaknesses
   command written while busy.
 - The edge rate at ``clk`` was not measured again on release 1.3's or 1.4's
   tree.
-- Clock-to-output arcs can be up to 1.27 ps early at slow, and the clock
+- Clock-to-output arcs can be up to 1.35 ps early at slow, and the clock
   tree paths in the models are not derated.
 - The IR figure rests on the assumed 75.6 um TopMetal2 grid.
 - Fill is the chip's, and its coupling is not in the macro's timing.
 - Ring bits 36 to 63 are not tested by the production pattern.
 - The views were not tried in a top-level run.
-- The stricter copy of the kit's antenna deck fails on one net of run 41's
-  layout: the tied ``A_BIST_ADDR[5]`` of ``u_coef_store.u_sram_w0_d1``
-  reads 221.3, above the 220 that the project lets stand (the deck's limit
-  is 200). The kit's own deck passes. Diodes on the SRAMs' tie nets did not
-  move the figure, and the cause is open (run 42). The scan flush and the
-  floorplan and scan target check pass on this layout.
+- The flow's antenna repair counts each SRAM input's wiring inside the macro
+  from the ratios that the kit's SRAM LEF gives on Metal2, and no other
+  source of that figure was read.

@@ -701,3 +701,10 @@ to a lane's element register through seven ``sg13g2_buf_1`` on the way to
 the lanes (6.38 ns of cells). The worst crossing path is now a data input of
 a held-input register through the read view (+0.436 ns), no longer a write
 enable.
+
+The release layout (run 45) keeps run 41's placement and clock tree and is
+routed again from global routing on, where the antenna repair now counts each
+SRAM input's wiring inside the macro (run 44). Every class stays within
+60 ps of run 41: register to register +0.286 ns, SRAM read +0.359 ns,
+``wave_*`` in +0.810 ns, the crossing +0.480 ns and the stall enables
++1.736 ns at slow, and SRAM input hold +0.054 ns at fast.

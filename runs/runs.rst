@@ -444,3 +444,23 @@ Runs
      - 0
      - 0
      - 610,350 cell area
+   * - 44 antenna marker traced to A_ADDR[4]; SRAM inputs repaired with their inner wiring counted
+     - 2026-12-25
+     - 4eb4a83 (working build, variant t4)
+     - Sign-off at both rates: all checks passed but rebuilt (views committed after the run), goals 8 of 8 at 7.69 ns; stricter antenna check PASS, no marker
+     - +0.286 (slow, sign-off, 7.69 ns)
+     - 0.00
+     - +0.054 (fast, sign-off)
+     - 0
+     - 0
+     - 610,410 cell area
+   * - 45 make release of release 1.4 from a clean checkout of 4eb4a83
+     - 2026-12-26
+     - 4eb4a83 (clean clone)
+     - SIGNOFF PASS at 7.69 and 8.51 ns (33 checks each), every project check passed (stricter antenna check without a marker), release bars PASS; layout byte for byte run 44's
+     - +0.286 (slow, sign-off)
+     - 0.00
+     - +0.054 (fast, sign-off)
+     - 0
+     - 0
+     - 610,410 cell area

@@ -11,7 +11,7 @@ Coefficients and thresholds arrive over APB4, waves over a valid/ready stream
 each way, and gate signals with a strobe. The macro holds five 512x64 SRAMs
 and about 31,000 synthesized cells.
 
-![Routed layout of release 1.4](runs/41-release-1.4-layout.png)
+![Routed layout of release 1.4](runs/44-release-1.4-layout.png)
 
 ## Release 1.4
 
@@ -20,12 +20,10 @@ outline, pins and pin order, placed and routed again and closed at 7.69 ns,
 so that a step takes 39 x 7.69 = 299.91 ns where release 1.3 took 332 ns.
 The same layout is also signed off at release 1.3's 8.51 ns, for a top that
 keeps 117.5 MHz. The port budgets are unchanged. `make release` from a
-clean checkout of commit 0df31fe rebuilt run 41's layout byte for byte and
-gave `SIGNOFF PASS` in both configurations, 33 checks each with the goals of
-1.4 met, and every project check passed but one: the stricter antenna check
-reads 221.3 at one SRAM input, against 220 (see the open list). `make
-release` therefore stopped before its release bars, which passed when run
-by hand on the same checkout (run 43). Release 1.4 is not released.
+clean checkout of commit 4eb4a83 gave `SIGNOFF PASS` in both
+configurations, 33 checks each with the goals of 1.4 met, every project
+check passed, and the release bars passed (run 45). Release 1.4 is that
+layout, byte for byte the one of run 44.
 
 - Release 1.3's routed layout was timed at 7.69 ns first (`make retime`, run
   40). It failed in two classes: `wave_in_valid` by 0.570 ns (6 endpoints),
@@ -52,10 +50,18 @@ by hand on the same checkout (run 43). Release 1.4 is not released.
   acknowledge without reset) alive, which the locked bench caught at
   8.51 ns. A directed check of APB accesses aborted by a compute reset
   (`make reset-abort`) kills it at both rates.
+- The first 1.4 layout (run 41) failed the stricter antenna check at one
+  SRAM input, 221.3 against 220. OpenROAD's antenna repair counted only the
+  route outside the SRAM and left out the wiring that each SRAM input
+  carries inside the macro (up to a ratio of 70 in the kit's LEF). The flow
+  now reads a copy of the SRAM's LEF whose input gate areas are lowered by
+  that wiring, so that the repair sees the whole ratio, and the check traces
+  a gate inside an SRAM through the macro's wiring to the pin that its net
+  reaches (run 44). The release layout has no antenna marker at all.
 
 Power on the workload at the typical corner, sign-off's figures, with the
 split by kind from `make power-breakdown` (release 1.3 from run 38, release
-1.4 from run 41):
+1.4 from run 45):
 
 | Kind | 1.3 at 117.5 MHz | 1.4 at 117.5 MHz | 1.4 at 130 MHz |
 |---|---|---|---|
@@ -67,7 +73,7 @@ split by kind from `make power-breakdown` (release 1.3 from run 38, release
 | SRAMs | 3.50 mW | 3.50 mW | 3.65 mW |
 | Ties, diodes, decap and fill | 0.02 mW | 0.02 mW | 0.02 mW |
 | Total, one instance | 11.10 mW | 11.33 mW | 12.11 mW |
-| Total, four instances | 44.42 mW | 45.30 mW | 48.45 mW |
+| Total, four instances | 44.42 mW | 45.31 mW | 48.45 mW |
 
 The SRAM heads and 40 more pads add 72 clock cells and 0.23 mW at the same
 rate.
@@ -90,35 +96,33 @@ Release 1.2 is release 1.1's layout with a metal-only ECO (run 29), release
 ## Targets and results
 
 Release 1.3 from runs 38 and 39 (commits f2c13e3 and dfee4b1), release 1.4
-from runs 41 and 43 (commit 2371a6e's sources in the working build, and a
-clean checkout of commit 0df31fe, the same layout byte for byte, signed off
-at both rates in each), unless the row says otherwise. Coverage and mutants
-of release 1.4 are run 43's sign-off. The one target that release 1.4 misses
-is the stricter antenna check, which is open.
+from run 45 (`make release` from a clean checkout of commit 4eb4a83, signed
+off at both rates), unless the row says otherwise. Run 44 built the same
+layout in the working build. Release 1.4 meets every target.
 
 | Target | Limit | Release 1.3 | Release 1.4 |
 |---|---|---|---|
-| Compute clock, setup, `func` (slow / typical / fast) | 7.69 ns (1.4), 8.51 ns (1.3) | +0.250 / +1.651 / +2.454 ns at 8.51 ns | +0.344 / +1.722 / +2.220 ns at 7.69 ns; +1.164 / +2.542 / +3.040 ns at 8.51 ns |
-| Hold, `func` (slow / typical / fast) | 0.05 ns uncertainty | +0.227 / +0.124 / +0.068 ns | +0.272 / +0.157 / +0.070 ns |
-| Scan shift, `shift` at 40 ns |  | setup +23.95 ns (slow), hold +0.074 ns (fast) | setup +24.67 ns (slow), hold +0.081 ns (fast) |
+| Compute clock, setup, `func` (slow / typical / fast) | 7.69 ns (1.4), 8.51 ns (1.3) | +0.250 / +1.651 / +2.454 ns at 8.51 ns | +0.286 / +1.718 / +2.217 ns at 7.69 ns; +1.106 / +2.538 / +3.037 ns at 8.51 ns |
+| Hold, `func` (slow / typical / fast) | 0.05 ns uncertainty | +0.227 / +0.124 / +0.068 ns | +0.266 / +0.137 / +0.054 ns |
+| Scan shift, `shift` at 40 ns |  | setup +23.95 ns (slow), hold +0.074 ns (fast) | setup +24.69 ns (slow), hold +0.078 ns (fast) |
 | Step time (`bench_step_cycles * period_ns`) | at most 300 ns (1.4) | 332 ns | 299.91 ns |
-| APB crossing (`make worst-paths`) | one compute period | +0.554 ns at 8.51 ns | +0.436 ns at 7.69 ns, +1.256 ns at 8.51 ns |
-| Port budgets (`make worst-paths`) | wave 4.3, gate 3.4, probe 3.8, APB 9 ns | worst +0.250 ns (`wave_*` in) | worst +0.817 ns at 7.69 ns (`wave_*` in), +1.637 ns at 8.51 ns |
+| APB crossing (`make worst-paths`) | one compute period | +0.554 ns at 8.51 ns | +0.480 ns at 7.69 ns, +1.300 ns at 8.51 ns |
+| Port budgets (`make worst-paths`) | wave 4.3, gate 3.4, probe 3.8, APB 9 ns | worst +0.250 ns (`wave_*` in) | worst +0.810 ns at 7.69 ns (`wave_*` in), +1.630 ns at 8.51 ns |
 | Step loop (step cycles minus 256 / lanes), bench `workload` | at most 11 | 7 (`step_cycles` 39) | 7 (`step_cycles` 39) |
 | Lanes, bench `workload` | at least 4 | 8 | 8 |
-| Insertion delay, every flop and SRAM clock pin (`make clock-report`) | at most 2.7 ns | 2.106 ns slow, 0.855 ns fast | 2.102 ns slow, 0.839 ns fast |
-| Clock skew, same pins | at most 0.6 ns | 0.294 ns slow, 0.143 ns fast | 0.476 ns slow, 0.196 ns fast |
-| Clock pin slew, typical | at most 150 ps | 83.6 ps | 81.7 ps |
+| Insertion delay, every flop and SRAM clock pin (`make clock-report`) | at most 2.7 ns | 2.106 ns slow, 0.855 ns fast | 2.106 ns slow, 0.842 ns fast |
+| Clock skew, same pins | at most 0.6 ns | 0.294 ns slow, 0.143 ns fast | 0.485 ns slow, 0.200 ns fast |
+| Clock pin slew, typical | at most 150 ps | 83.6 ps | 80.6 ps |
 | Clock network power, workload, typical | at most 4.0 mW | 3.05 mW | 3.58 mW at 130 MHz, 3.28 mW at 117.5 MHz |
 | Power, workload, typical | at most 13.5 mW at 130 MHz (1.4), 12.5 mW at 117.5 MHz | 11.10 mW | 12.11 mW at 130 MHz, 11.33 mW at 117.5 MHz |
-| Static IR drop, fed at the chip grid's crossings | 3 % per rail | 0.046 % (0.56 mV) | 0.050 % (0.59 mV) at 130 MHz |
+| Static IR drop, fed at the chip grid's crossings | 3 % per rail | 0.046 % (0.56 mV) | 0.050 % (0.60 mV) at 130 MHz |
 | Outline, pins, pin order | die area 2,479,305 um2; equal to the release before | equal to 1.2 (`[frozen]`) | equal to 1.3 (`[frozen]`), LEF pins byte for byte 1.3's |
 | Starting utilization (`scripts/check_targets.tcl`) | 53 % | 53.14 % | 53.11 % |
 | Aspect ratio | 1.5 | 1.501 | 1.501 |
-| Cells | about 30,000 | 31,309 synthesized, 39,840 placed, 609,232 um2 | 31,284 synthesized, 39,892 placed, 610,350 um2 |
+| Cells | about 30,000 | 31,309 synthesized, 39,840 placed, 609,232 um2 | 31,284 synthesized, 39,904 placed, 610,410 um2 |
 | Decap, spares | at least 886 pF and 290 spares | 886.0 pF; 290 spares in 29 groups | 886.0 pF; 290 spares in the same 29 groups (`doc/spares.rst`) |
 | DRC (main and extra rules), LVS | clean | clean | clean |
-| Antennas, stricter deck (`make antenna`) | ratio at most 220 | worst 202.6 | **fails**: worst 221.3 at one SRAM input (runs 41 to 43; open) |
+| Antennas, stricter deck (`make antenna`) | ratio at most 220 | worst 202.6 | no marker (221.3 on the first 1.4 layout, run 41) |
 | Coverage | 90 % lines and branches | 100 % / 100 % | 100 % / 100 % |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 at 7.69 ns; 27 of 30, 19 of 20 at 8.51 ns |
 | SRAM production pattern (`make arraytest`, CI) | every reachable bit at 0 and 1 | 100 % of each coefficient SRAM, 56.25 % of the ring SRAM | same, at 7.69 ns |
@@ -130,16 +134,10 @@ with the table in `runs/runs.rst`, and the sign-off figures in
 
 ## Open, weak or not checked
 
-- **The stricter antenna check fails on release 1.4's layout.** The tied
-  BIST input `A_BIST_ADDR[5]` of `u_coef_store.u_sram_w0_d1` reads a ratio
-  of 221.3, above the 220 that may stand (200 is the deck's limit), so
-  `make signoff` exits with a failure although both sign-off runs pass.
-  Release 1.3's layout had no such marker. Antenna diodes on the 807 tie
-  nets of the SRAM inputs, beside the tie cells or in line with the pins,
-  left the figure unchanged to the last digit, and the cause is not found
-  (run 42). The check names the pin nearest to a marker, so the flagged gate
-  may sit on another net of the SRAM. The kit's own antenna deck, which
-  sign-off runs, passes.
+- The flow's copy of the SRAM LEF corrects the antenna repair for the
+  macro's inner wiring, which the kit gives on Metal2 only, and the
+  stricter antenna check traces only gates inside an SRAM through their net.
+  A marker in a standard cell is still put on the input pin nearest to it.
 - The function is release 1.2's, so its open items stay: a pair that stays
   enabled across a change restarts with the others and reads zero for its
   delay, and a partner that keeps running with the old pairs is not
@@ -148,18 +146,18 @@ with the table in `runs/runs.rst`, and the sign-off figures in
   checked window and a start command written while busy, reads `LINE_ERROR`
   only at the end of a trial, and runs one seed under Verilator only.
 - Each SRAM's pads aim at the latest register head less 0.2 ns, not at its
-  own capture flops. On the first 1.4 layout the worst read path's SRAM led
-  its capture flops by only 0.01 ns (the stage holds +0.360 ns), while the
-  earliest SRAM pin set the skew at 0.476 ns at slow, 0.124 ns inside the
-  limit (design review G-1, run 41). Trimming the pads per SRAM after global
-  route is not built.
+  own capture flops. On the release layout the worst read path's SRAM leads
+  its capture flops by only 0.01 ns (the stage holds +0.359 ns), while the
+  earliest SRAM pin sets the skew at 0.485 ns at slow, 0.115 ns inside the
+  limit (design review G-1, runs 41 and 45). Trimming the pads per SRAM
+  after global route is not built.
 - The tree builder clusters no heads, so some trunk buffers drive gates up
   to 1 mm away, and the pads bring every other head up to that late branch
   (design review T-3). A free group of a few sinks still gets a head of its
   own (T-4). The pads delay the registers and not their gate's own clock
-  pin, so gate enables lose that delay: the stall enables hold +1.714 ns at
+  pin, so gate enables lose that delay: the stall enables hold +1.736 ns at
   7.69 ns (G-3) and the ring's entry gate enables are the worst `wave_*`
-  input at +0.817 ns (G-2).
+  input at +0.810 ns (G-2, run 45).
 - The spare flops stay on the free clock. A spare clock gate with its enable
   tied low would stop their clock in timing too, since the timer takes tie
   cells as constants, and leave them unclocked (plan, Spare cells).
