@@ -137,7 +137,12 @@ with the table in `runs/runs.rst`, and the sign-off figures in
 - The flow's copy of the SRAM LEF corrects the antenna repair for the
   macro's inner wiring, which the kit gives on Metal2 only, and the
   stricter antenna check traces only gates inside an SRAM through their net.
-  A marker in a standard cell is still put on the input pin nearest to it.
+  Where that net meets the SRAM's outline at more than one point, all are
+  printed but only the first is looked up for the pin name. A marker in a
+  standard cell is still put on the input pin nearest to it.
+- Hold at fast is +0.054 ns on the release layout (run 45), below release
+  1.3's +0.068 ns, at an SRAM address input, with 14 SRAM inputs within
+  0.1 ns. It meets sign-off's limit, which carries 0.05 ns of uncertainty.
 - The function is release 1.2's, so its open items stay: a pair that stays
   enabled across a change restarts with the others and reads zero for its
   delay, and a partner that keeps running with the old pairs is not
