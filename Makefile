@@ -8,7 +8,7 @@ export NUM_CORES ?= 8
 # CONTINUOUS INTEGRATION
 test: ci
 
-ci: check-cases function function-8.51 arraytest edges reset-abort proofs equiv ci-flow early targets xcheck
+ci: check-cases function function-8.51 arraytest edges reset-abort coupled proofs equiv ci-flow early targets xcheck
 
 # MODEL AND CASES
 cases:
@@ -66,6 +66,7 @@ edges-fault:
 
 include scripts/checks.mk
 include tests/reset_abort/rules.mk
+include tests/coupled_halt/rules.mk
 
 # MUTANT EQUIVALENCE PROOFS
 # BUSY does not depend on valid_q[4], and the slave's QUEUED state answers like IDLE for an APB4 master.
@@ -82,19 +83,25 @@ proofs-fault:
 
 # EQUIVALENCE WITH RELEASE 1.3
 # The modules that the 130 MHz grade changed are proved sequentially equivalent to release 1.3's (commit cb6077e),
-# registers matched by name.
+# registers matched by name. The ring, the sequencer and the state vector also carry the halt's owed reads, so they
+# are proved with RUN held at 1, where no read is owed, and the owed-read outputs are held at 0 on the reference.
 EQUIV_REFERENCE = cb6077e
 equiv:
-	tests/equiv/run.sh build/equiv/hss_ring hss_ring $(EQUIV_REFERENCE)
+	tests/equiv/run.sh build/equiv/hss_ring hss_ring $(EQUIV_REFERENCE) rtl/hss_ring.sv run=1 "reads_owed reload"
+	tests/equiv/run.sh build/equiv/hss_sequencer hss_sequencer $(EQUIV_REFERENCE) rtl/hss_sequencer.sv reads_owed=0
+	tests/equiv/run.sh build/equiv/hss_state_vector hss_state_vector $(EQUIV_REFERENCE) rtl/hss_state_vector.sv reload=0
 	tests/equiv/run.sh build/equiv/hss_regs hss_regs $(EQUIV_REFERENCE)
 
-# The same proof on a copy of the ring in which a restart takes the other outcome of the count must fail.
+# The same proof on a copy of the ring in which a restart takes the other outcome of the count must fail, and so
+# must the ring's proof with RUN held at 0.
 equiv-fault:
 	rm -rf build/equiv-fault
 	mkdir -p build/equiv-fault
 	sed '0,/accept ? accept_lead_taken : accept_lead_kept/s//accept ? accept_lead_kept : accept_lead_taken/' \
 	  rtl/hss_ring.sv > build/equiv-fault/hss_ring.sv
 	! cmp -s rtl/hss_ring.sv build/equiv-fault/hss_ring.sv
-	! tests/equiv/run.sh build/equiv-fault/ring hss_ring $(EQUIV_REFERENCE) build/equiv-fault/hss_ring.sv
+	! tests/equiv/run.sh build/equiv-fault/ring hss_ring $(EQUIV_REFERENCE) build/equiv-fault/hss_ring.sv run=1 \
+	  "reads_owed reload"
+	! tests/equiv/run.sh build/equiv-fault/halted hss_ring $(EQUIV_REFERENCE) rtl/hss_ring.sv run=0 "reads_owed reload"
 
 .PHONY: equiv equiv-fault

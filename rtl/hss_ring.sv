@@ -3,6 +3,7 @@ module hss_ring (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        run,
   input  logic        stall,           // ring read copy
   input  logic        start,
   input  logic        start_next,      // start one cycle ahead
@@ -22,6 +23,8 @@ module hss_ring (
   input  logic [3:0]  read_slot,       // the step's last column in READ, CAPTURE, XFER or MUL
   input  logic [3:0]  read_slot_next,
   output logic        late_stall,      // stall request for the next cycle
+  output logic        reads_owed,      // incident waves of the next step still to read
+  output logic        reload,          // front buffer load after the owed reads
   output logic [4*18-1:0] wave,
   output logic [3:0]  wave_valid,
   output logic        line_error
@@ -135,6 +138,13 @@ module hss_ring (
   logic [3:0] missing;
   logic [1:0] read_end;
   logic [7:0] read_source;
+  logic       set_wait;
+  logic [3:0] any_slot;
+  logic [3:0] deferred_q;    // the read in this cycle's slot goes without its set
+  logic [3:0] owed_q;
+  logic [6:0] owed_read_q;   // reads of line ends 0 to 3, then the wave capture
+  logic [3:0] owed_slot;
+  logic       owed_go;
 
   // Sets written and sets taken, each counted against the next step to read
   logic [COUNT_WIDTH-1:0] write_lead_q;
@@ -153,12 +163,13 @@ module hss_ring (
     assign missing[k] = use_wave[k] & (margin[COUNT_WIDTH-1] | (margin == '0));
   end
 
-  assign late_stall = |(read_slot_next & missing);
+  assign set_wait = |(read_slot_next & missing);
+  assign late_stall = set_wait & run;
 
-  assign read_end = {read_slot[3] | read_slot[2], read_slot[3] | read_slot[1]};
+  assign read_end = {any_slot[3] | any_slot[2], any_slot[3] | any_slot[1]};
   assign read_source = read_step_q[7:0] - line_delay[8*read_end +: 8];
-  assign ring_read = (|(read_slot & use_wave)) & ~stall;
-  assign read_done = read_slot[3] & ~stall;
+  assign ring_read = ((|(read_slot & use_wave & ~deferred_q)) & ~stall) | (|(owed_slot & owed_q));
+  assign read_done = (read_slot[3] & ~stall & ~(|owed_q) & ~deferred_q[3]) | owed_read_q[3];
 
   assign write_lead_change = {{(COUNT_WIDTH-1){1'b0}}, ring_write & head_last} - {{(COUNT_WIDTH-1){1'b0}}, read_done};
 
@@ -190,6 +201,36 @@ module hss_ring (
       end
       if (read_done) begin
         read_step_q <= read_step_q + 1'b1;
+      end
+    end
+  end
+
+  // OWED READS
+  // With RUN cleared no step follows this one, so its last column does not wait for a missing set.
+  // The reads of that set are owed instead and made once it is in, while halted too, and the front
+  // buffer is loaded again after them. The next step start waits for them.
+  assign owed_slot = owed_read_q[3:0];
+  assign any_slot = read_slot | owed_slot;
+  assign owed_go = (|owed_q) & ~(|(owed_q & missing)) & ~step_active & (owed_read_q == '0);
+  assign reads_owed = (|owed_q) | (|owed_read_q);
+  assign reload = owed_read_q[6];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      deferred_q <= 4'b0;
+      owed_q <= 4'b0;
+      owed_read_q <= 7'b0;
+    end else begin
+      deferred_q <= read_slot_next & missing & {4{~run}};
+      if (ring_start || owed_read_q[3]) begin
+        owed_q <= 4'b0;
+      end else if (!stall) begin
+        owed_q <= owed_q | (read_slot & deferred_q);
+      end
+      if (ring_start) begin
+        owed_read_q <= 7'b0;
+      end else begin
+        owed_read_q <= {owed_read_q[5:0], owed_go};
       end
     end
   end
@@ -301,13 +342,13 @@ module hss_ring (
 
   // The bounds assume a beat is taken whenever ready is high, so the port input is not on this path.
   // Between steps a written pair change holds ready low until it is in force, so that no beat of
-  // the new pairs is taken before the restart. An active step may be waiting for a set of the old
-  // pairs, so there ready is left to the bounds. The pairs in force are taken a cycle late, from
+  // the new pairs is taken before the restart. An active step, or a read that a halt left owed, may be
+  // waiting for a set of the old pairs, so there ready is left to the bounds. The pairs in force are taken a cycle late, from
   // the flop beside the shadow, to keep the shadow's own net short on the ready path.
   assign count_bound = {1'b0, count_q} + {2'b0, wave_in_ready} - {2'b0, ring_write};
   assign lead_bound = accept_lead_q + {{(COUNT_WIDTH-1){1'b0}}, wave_in_ready & accept_last};
   assign ready_next = (line_enable != 2'b0)
-                    & ((line_enable_written == enable_seen_q) | step_active)
+                    & ((line_enable_written == enable_seen_q) | step_active | (|owed_q))
                     & (count_bound <= 3'd1)
                     & ($signed(lead_bound) <= $signed({{(COUNT_WIDTH-8){1'b0}}, delay_limit}))
                     & ($signed(lead_bound) <= $signed({{(COUNT_WIDTH-8){1'b0}}, written_limit}));

@@ -13,6 +13,7 @@ module hss_sequencer #(
   input  logic             coef_write_done,
   input  logic             beat_stall,
   input  logic             late_stall,
+  input  logic             reads_owed,
   output logic             step_start,
   output logic             busy,
   output logic             step_active,    // from a step start to its last write-back
@@ -107,8 +108,9 @@ module hss_sequencer #(
   logic        timer_done_q;
   logic        step_active_q;
 
-  // The timer holds the start while the pipeline is empty, which is its stall
-  assign step_start = run & ~start & ~step_active_q & ~stall_q & timer_done_q;
+  // The timer holds the start while the pipeline is empty, which is its stall. So do reads that a
+  // halt left owed, since the step takes its incident waves from them.
+  assign step_start = run & ~start & ~step_active_q & ~stall_q & timer_done_q & ~reads_owed;
 
   // A late start is flagged in the cycle the period runs out
   assign overrun = run & ~start & (step_period != 16'd0) & (timer_q == step_period) & ~step_start;

@@ -7,6 +7,7 @@ module hss_state_vector #(
   input  logic                scan_en,
   input  logic                start,
   input  logic                swap,           // edge after the last pass's write-back
+  input  logic                reload,         // incident waves read after a halt
   input  logic [16*18-1:0]    hold_value,
   input  logic [16*3-1:0]     column_source,
   input  logic                result_valid,
@@ -81,7 +82,7 @@ module hss_state_vector #(
 
   hss_clock_gate u_front_gate (
     .clk         (clk),
-    .enable      (start | swap),
+    .enable      (start | swap | reload),
     .test_enable (scan_en),
     .gated_clk   (front_clk)
   );

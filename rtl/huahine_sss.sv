@@ -216,6 +216,8 @@ module huahine_sss #(
 
   logic             beat_stall;
   logic             late_stall;
+  logic             reads_owed;
+  logic             reload;
   logic             issue_valid;
   logic [4:0]       issue_set;
   logic [PASS_BITS-1:0] issue_pass;
@@ -250,6 +252,7 @@ module huahine_sss #(
     .coef_write_done (coef_write_done),
     .beat_stall      (beat_stall),
     .late_stall      (late_stall),
+    .reads_owed      (reads_owed),
     .step_start      (step_start),
     .busy            (busy),
     .step_active     (step_active),
@@ -313,6 +316,7 @@ module huahine_sss #(
     .scan_en        (scan_en),
     .start          (start),
     .swap           (swap),
+    .reload         (reload),
     .hold_value     (hold_value),
     .column_source  (column_source),
     .result_valid   (result_valid),
@@ -467,6 +471,7 @@ module huahine_sss #(
     .clk            (clk),
     .rst_n          (compute_rst_n),
     .scan_en        (scan_en),
+    .run            (run),
     .stall          (ring_stall),
     .start          (start),
     .start_next     (start_next),
@@ -486,6 +491,8 @@ module huahine_sss #(
     .read_slot      (read_slot),
     .read_slot_next (read_slot_next),
     .late_stall     (late_stall),
+    .reads_owed     (reads_owed),
+    .reload         (reload),
     .wave           (wave),
     .wave_valid     (wave_valid),
     .line_error     (line_error)
