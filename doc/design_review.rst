@@ -20,8 +20,9 @@ sections and the change worked cases through release 1.3's own databases and
 found T-1 to T-5. The 130 MHz grade of release 1.4 was reviewed the same
 way: a reviewer with the requirements, the plan's pipeline, clocking,
 floorplan and timing budget sections, the change and the retime study worked
-cases through the first 1.4 layout and found G-1 to G-6. No requirement was
-eased for any of them.
+cases through the first 1.4 layout and found G-1 to G-6. A case of two
+instances joined by a fabric and halted in different steps found H-1 in
+release 1.4. No requirement was eased for any of them.
 
 .. list-table::
    :header-rows: 1
@@ -439,3 +440,17 @@ for them.
      - The judge's refusal is right. The 1.4 tree is judged with the
        activity of its own sign-off at 7.69 ns (run 41).
      - ``make judge-tree`` with run 41's activity
+   * - H-1
+     - Two instances at delay 1 each get ``RUN`` = 0, A's write in A's step
+       10 and B's about 1.5 steps later. A comes to rest at ``STEP_COUNT``
+       11, and B's step 11 waits for ever at its last column for A's set 11,
+       with ``BUSY`` = 1 and its second-pass probe words held. At delay 2
+       both come to rest, at counts that nothing brings together, so the
+       pair change cannot be made as the notes require.
+     - Serious
+     - A step that ends with ``RUN`` = 0 owes the reads of a missing set and
+       makes them once it arrives, and the next start waits for them. The
+       interface note gives a procedure that brings halted instances to one
+       count with a raised ``STEP_PERIOD``.
+     - ``make coupled`` (delay 1 and 2, writes in different steps, fails on
+       release 1.4's RTL: ``make coupled-fault``)

@@ -19,13 +19,14 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Compute clock, 8.51 ns (117.5 MHz)
+     - Compute clock, 7.69 ns (130 MHz), or 8.51 ns (117.5 MHz) in the
+       second configuration
    * - ``rst_n``
      - in
      - Compute-domain reset, active low, sampled by ``clk``
    * - ``apb_clk``
      - in
-     - APB clock, 20 ns, asynchronous to ``clk``
+     - APB clock, 20 ns, asynchronous to ``clk``. It may stop between accesses
    * - ``apb_rst_n``
      - in
      - APB-domain reset, active low, asynchronous assertion
@@ -38,9 +39,11 @@ released through a two-stage synchronizer. In scan mode (``scan_mode`` = 1)
 both resets come straight from their ports.
 
 With ``scan_mode`` = 0 the APB side leaves reset at the second rising
-``apb_clk`` edge after ``apb_rst_n`` rises, so an access whose setup phase is
-in the first cycle after the release takes 7 or 8 ``apb_clk`` cycles. With
-``scan_mode`` = 1 it takes 5 or 6. With ``scan_mode`` = 0 the compute side
+``apb_clk`` edge after ``apb_rst_n`` rises. An access whose setup phase is the
+cycle in which ``apb_rst_n`` rises (it begins at the last rising edge before
+the release) takes 7 or 8 ``apb_clk`` cycles, and one whose setup phase begins
+at the first rising edge after the release takes 6 or 7. With ``scan_mode`` =
+1 either takes 5 or 6. With ``scan_mode`` = 0 the compute side
 keeps running until the second rising ``clk`` edge after ``rst_n`` falls and
 is reset at that edge. With ``scan_mode`` = 1 it is reset at once, so
 ``wave_in_ready``, ``wave_out_valid`` and ``probe_valid`` are low at the first
@@ -50,8 +53,9 @@ Minimum reset lengths:
 
 * ``rst_n`` must be held low for at least 8 ``clk`` cycles with ``clk``
   running. Two cycles pass through the synchronizer, and the remaining six
-  (51 ns) are longer than two ``apb_clk`` periods, so the APB side always sees
-  the compute domain in reset and aborts an access in flight.
+  (46.1 ns at 7.69 ns) are longer than two ``apb_clk`` periods, so the APB
+  side always sees the compute domain in reset and aborts an access in
+  flight.
 * ``apb_rst_n`` must be held low for at least 4 ``apb_clk`` cycles with
   ``apb_clk`` running, which covers its synchronizer and lets the compute side
   see the request line fall.
@@ -71,8 +75,10 @@ A reset of one domain alone:
 * ``apb_rst_n`` alone abandons an APB access in flight. Its register write may
   or may not take effect, and it is never repeated. ``apb_pready`` is low
   during the reset. The compute domain keeps running, and its configuration
-  and coefficients are unchanged. The first access after the reset may have
-  extra wait states while the clock crossing returns to idle.
+  and coefficients are unchanged. The clock crossing is idle again before a
+  reset of the minimum length ends, so the first access after the reset
+  takes the cycles given above, at most 8 ``apb_clk`` cycles, also when an
+  access was abandoned.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -228,7 +234,7 @@ the switch flags and the gate register (see below), and computes
 
 Steps are numbered from 0 after a start command. Output rows are rows 0 to 3,
 which belong to the first pass at either lane count, so outbound beats leave
-about 16 cycles before the step ends.
+about 16 cycles before the step ends at eight lanes and about 47 at four.
 
 All configuration that a step uses (every register from ``STEP_PERIOD`` to
 ``HOLD_15`` below) is copied into shadow registers when the step starts, so a
@@ -256,11 +262,12 @@ with ``SOURCE_b`` from ``SET_MAP``:
      - Constant 0
 
 The switch flags are those of the previous step. A start command clears them,
-so step 0 sees all flags at 0. The gate register loads ``gate_in`` in every
-cycle in which ``gate_strobe`` is high, after the port register. A step uses
-the gate register as it stands in its start cycle ``S``, so a strobe in cycle
-``S - 2`` or earlier is seen by the step and one in cycle ``S - 1`` or later is
-not. The start cycle is seen at the ports through the latencies below.
+so step 0 sees all flags at 0. The gate register resets to 0 and loads
+``gate_in`` in every cycle in which ``gate_strobe`` is high, after the port
+register. A step uses the gate register as it stands in its start cycle
+``S``, so a strobe in cycle ``S - 2`` or earlier is seen by the step and one
+in cycle ``S - 1`` or later is not. The start cycle is seen at the ports
+through the latencies below.
 
 Incident waves and the ring
 ---------------------------
@@ -286,13 +293,17 @@ of the pairs, keeps the decision unaffected by any counter wrapping. A delay rai
 gives zero again until the step reaches the new delay. A line end whose pair is disabled reads zero (from the step after the
 change takes effect). The waves
 for step ``n+1`` are read late in step ``n``. If set ``n + 1 - DELAY_k`` is
-not complete by then, the compute pipeline stalls until it is.
+not complete by then, the compute pipeline stalls until it is. The stall
+applies to every line end ``k`` of an enabled pair, whether or not a column
+reads its wave. A step that ends with ``RUN`` = 0 does not stall for these
+sets (see `Run, halt and start`_).
 
 Inbound beats follow the valid/ready rule: a beat that is offered stays on the
 port unchanged until it is taken. ``wave_in_ready`` is registered. It is high
 only when the compute domain is out of reset, at least one pair is enabled in
-the shadow copy of ``LINE_ENABLE``, a step is active or the written
-``LINE_ENABLE`` equals the shadow copy of the cycle before, and the next set
+the shadow copy of ``LINE_ENABLE``, a step is active, a read that a halt
+left owed is outstanding or the written ``LINE_ENABLE`` equals the shadow copy
+of the cycle before, and the next set
 ``m`` satisfies
 ``m <= r + 255 - D``. Here ``r`` is the lowest step number whose incident
 waves have not been read, and ``D`` is the larger of two delays: the largest
@@ -354,7 +365,8 @@ a start command:
 * Between steps (from a step's last write-back to the next step start, and
   while the solver is halted), ``wave_in_ready`` is low while the written
   ``LINE_ENABLE`` differs from the copy that was in force in the cycle
-  before, and after a start command that loads a changed copy it stays low
+  before, unless a read that a halt left owed still waits for a set of the
+  old pairs, and after a start command that loads a changed copy it stays low
   for one more cycle. No step is active in cycle ``S``, so ``wave_in_ready``
   is low in cycle ``S + 1`` at every change, during a run too. During a step
   it follows the ready rule, since the step may still wait for a set of the
@@ -378,13 +390,30 @@ a gap of any length (past 512 and past 1,024 steps) leaves nothing to wrap,
 and a pair enabled after the gap is judged by the raise rule with ``m = 0`` and
 ``r = 1``, which every delay passes.
 
-Beats carry no step tag, so both ends of a pair must change together. With
-another instance of this macro as the partner, software writes ``RUN`` = 0 to
-every instance that exchanges beats with this one, waits until each shows
-``BUSY`` = 0 at the same ``STEP_COUNT`` and every outbound beat has been
-taken, writes ``LINE_ENABLE`` on each and then writes ``RUN`` = 1 to each, in
-any order. The first set that each side then
-takes is its partner's output of step ``e``. A change written during a run
+Beats carry no step tag, so both ends of a pair must change together, at one
+step count. With other instances of this macro as partners, software changes
+the pairs in three steps:
+
+#. Write ``RUN`` = 0 to every instance that exchanges beats with this one and
+   wait until each shows ``BUSY`` = 0. The writes may land in different
+   steps, so the step counts may then differ by up to the largest delay in
+   force.
+#. Let ``N`` be the highest ``STEP_COUNT`` among them. On each instance that
+   shows less, write ``STEP_PERIOD`` = ``P``, write ``RUN`` = 1, read
+   ``STEP_COUNT`` until it shows ``N``, then write ``RUN`` = 0, wait until
+   ``BUSY`` = 0 and write ``STEP_PERIOD`` back. Its steps then start ``P``
+   cycles apart, so ``P`` must be longer than the time that software takes
+   from that read to the end of the ``RUN`` = 0 write (0x8000 gives 252 us at
+   7.69 ns). Its steps wait for the partners' sets as in a run, and the
+   partners' owed reads are made as its sets arrive.
+#. Wait until every outbound beat has been taken, write ``LINE_ENABLE`` on
+   each instance and then write ``RUN`` = 1 to each, in any order.
+
+Step ``e`` is then step ``N`` on every instance, and the first set that each
+side takes after the change is its partner's output of step ``e``. On an
+instance that ran in the second step, step ``e`` starts no earlier than ``P``
+cycles after its last start, and its partners stall for its sets until then.
+A change written during a run
 counts every beat taken up to cycle ``S`` as old, so a partner must not send
 a set of the new pairs before step ``e`` starts here, and must have sent every
 set of the old pairs that step ``e - 1`` reads, since that step waits for them
@@ -416,48 +445,75 @@ Latencies
 ---------
 
 Cycle ``S`` is the start cycle of a step, the cycle in which its first column
-enters the pipeline. At eight lanes, with no stall:
+enters the pipeline. With no stall:
 
 .. list-table::
    :header-rows: 1
 
    * - Event
-     - Cycle
+     - Cycle, eight lanes
+     - Cycle, four lanes
    * - Strobe last seen by the step
+     - ``S - 2``
      - ``S - 2``
    * - First outbound beat (pair 0) on ``wave_out``
      - ``S + 24``
+     - ``S + 24``
    * - Second outbound beat (pair 1), with ``wave_out_ready`` high
      - ``S + 25``
-   * - First probe word of the first pass
-     - ``S + 24``
-   * - First probe word of the second pass
-     - ``S + 40``
+     - ``S + 25``
+   * - First probe word of pass ``q``
+     - ``S + 24 + 16q`` (``q`` = 0, 1)
+     - ``S + 24 + 16q`` (``q`` = 0 to 3)
    * - Start of the next step
      - ``S + 39``
+     - ``S + 71``
 
 A stall adds its length to every later event of the step. With delay 1 and
 both instances in step, an inbound set that completes on ``wave_in`` within
-5 cycles of the first outbound beat of the same step keeps the step at 39
-cycles. Each cycle later adds one cycle to the step.
+6 cycles of the first outbound beat of the same step (8 when only pair 1 is
+enabled) keeps the step at 39 cycles. At four lanes a set that completes
+within 38 cycles of the first outbound beat (40 with pair 1 alone) keeps the
+71-cycle step. Each cycle later adds one cycle to the step. The bounds come
+from the ring. It judges the set for line end ``k`` in cycle ``S + 32 + k`` at
+eight lanes (``S + 64 + k`` at four), ``k`` cycles after the step's last
+column reaches the issue stage, and it counts a set two cycles after its last
+beat is taken.
 
 Run, halt and start
 -------------------
 
 ``CTRL.RUN`` = 1 lets steps start one after another. A step starts when the
-previous one has left the pipeline's issue stage for its last column, the
-step timer allows it (``STEP_PERIOD`` cycles after the previous start, or at
-once for 0), and nothing stalls. ``STATUS.OVERRUN`` is set when, with ``RUN`` = 1 and
+previous one has done its last write-back, the step timer allows it
+(``STEP_PERIOD`` cycles after the previous start, or at once for 0), no read
+that a halt left owed is outstanding, and nothing stalls. ``STATUS.OVERRUN`` is set when, with ``RUN`` = 1 and
 ``STEP_PERIOD`` other than 0, the period has run out and the next step cannot
 start in that cycle. A period shorter than the step therefore runs steps back
 to back and sets it, and so does a stall longer than the period.
 
+The wait before a step start uses the ``STEP_PERIOD`` copied at the previous
+step start or start command. A start command ends the wait for the step timer,
+so the first step follows at once. Setting ``RUN`` after a halt, or a start
+command, never sets ``OVERRUN`` by itself.
+
 Clearing ``RUN`` during a step lets that step finish, with its beats and probe
-words, and starts no further step. ``STATUS.BUSY`` is ``RUN`` or a step in the
-pipeline, and falls when the last write-back and the buffer swap are done.
-Outbound beats and probe words may still be leaving after that. Setting
-``RUN`` again continues with the next step number. After a halt ``STATE_c``
-shows the vector that the next step will use.
+words, and starts no further step. Such a step never waits for an inbound
+set. Where the set that the next step's incident wave of a line end needs is
+not complete when the step's last column reads it, that read is owed and is
+made once the set has been taken, while the solver is halted too. A step
+already stalled for such a set when ``RUN`` = 0 lands goes on at once.
+``STATUS.BUSY`` is ``RUN`` or a step in the pipeline, and falls when the last
+write-back and the buffer swap are done, within one step's length of the
+write plus any stall for the outbound buffer or coefficient writes, whatever
+the partners do. Outbound beats and probe words may still be leaving after
+that. Setting ``RUN`` again continues with the next step number, and that
+step starts once the owed reads are made.
+
+After a halt ``STATE_c`` shows the vector that the next step will use. A
+column taken from a line end whose read is still owed shows that line end's
+wave of the step just finished until the set is in. The front buffer is
+loaded again about ten cycles after the set's last beat is taken. A start
+command drops owed reads.
 
 Writing 1 to ``CTRL.START`` while ``STATUS.BUSY`` = 0 loads every front buffer
 entry ``c`` from ``HOLD_c``, clears the step count, the switch flags, the
@@ -472,7 +528,7 @@ The stall
 ---------
 
 The compute pipeline stalls for the step timer, for the outbound buffer, for
-a late inbound set and for one cycle per APB coefficient write. A stall of any
+a late inbound set while ``RUN`` = 1 and for one cycle per APB coefficient write. A stall of any
 length leaves every result bit-exact. The step timer, the outbound drain,
 inbound capture and ring writes, gate capture, the registers, the clock
 crossing, probe output and coefficient writes run through a stall.
@@ -491,11 +547,14 @@ and any access while the APB side sees the compute domain in reset. That view fo
 ``rst_n`` through synchronizers, so for up to 6 ``apb_clk`` cycles after the
 compute domain leaves reset an access may still be refused. Counted from the
 setup cycle to the completing cycle, an isolated register access takes 5 to 6
-``apb_clk`` cycles. An access refused because the APB side sees the compute
-domain in reset leaves the crossing idle, so the next access that is not
-refused takes exactly the cycles of an isolated access set up at the same
-point of the two clocks (5 to 6 ``apb_clk`` cycles), whatever the gap before
-it.
+``apb_clk`` cycles. An access is isolated when at least 2 idle ``apb_clk``
+cycles (``apb_psel`` low) lie between the previous access's completing cycle
+and its setup phase. With fewer it may wait for the crossing to return to
+idle, and a back-to-back access takes up to 8 cycles. An access refused
+because the APB side sees the compute domain in reset leaves the crossing
+idle, so the next access that is not refused takes exactly the cycles of an
+isolated access set up at the same point of the two clocks (5 to 6
+``apb_clk`` cycles), whatever the gap before it.
 A refused access changes nothing. Unlisted bits read 0.
 
 .. list-table::
@@ -522,7 +581,9 @@ A refused access changes nothing. Unlisted bits read 0.
      - RO, W1C
      - 0
      - [0] ``BUSY`` (RO); [1] ``OVERRUN`` (W1C); [2] ``LINE_ERROR`` (W1C);
-       [12:8] set index of the latest step (RO); [23:16] switch flags (RO)
+       [12:8] set index of the latest step (RO); [23:16] switch flags (RO).
+       A read during a step may show each flag of the previous or of the
+       present step
    * - 0x000C
      - ``STEP_COUNT``
      - RO

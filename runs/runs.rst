@@ -464,3 +464,23 @@ Runs
      - 0
      - 0
      - 610,410 cell area
+   * - 46 halt of coupled instances mended; first layout of release 1.5
+     - 2026-12-26
+     - 01b8b38 (working build, variant h1)
+     - Sign-off at 7.69 ns SIGNOFF OPEN, 29 passed, open bench (locked run test=enable), coverage, mutants, gatesim; 8.51 ns coverage, gatesim and mutants (28/30, 18/20) PASS; scratch run without test=enable: coverage PASS, mutants 26/30, 18/20
+     - +0.325 (slow, sign-off, 7.69 ns)
+     - 0.00
+     - +0.074 (fast, sign-off)
+     - 0
+     - 0
+     - 611,150 cell area
+   * - 47 make release of release 1.5 from a clean checkout of 489e33a
+     - 2026-12-26
+     - 489e33a (clean clone)
+     - SIGNOFF OPEN at 7.69 ns (29 passed, the four tb/pending groups open), SIGNOFF PASS at 8.51 ns (33 checks), every project check passed, release bars FAIL on the open groups; layout byte for byte run 46's
+     - +0.325 (slow, sign-off)
+     - 0.00
+     - +0.074 (fast, sign-off)
+     - 0
+     - 0
+     - 611,150 cell area
