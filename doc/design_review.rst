@@ -391,9 +391,10 @@ for them.
      - Minor
      - The plan gives the routed leads and the skew. Trimming the SRAM pads
        after global route is not built, and the clock report at slow and
-       fast holds the skew limit on every layout. The release layout, with
-       the same tree, reads 0.485 ns at slow.
-     - ``make clock-report`` (runs 41 and 45)
+       fast holds the skew limit on every layout. Release 1.4's layout, with
+       the same tree, reads 0.485 ns at slow, and release 1.5's 0.515 ns
+       (run 47).
+     - ``make clock-report`` (runs 41, 45 and 47)
    * - G-2
      - The plan said that ``wave_in_valid`` only selects between the two
        counts. It also enables the ring's two entry clock gates, whose clock
@@ -419,9 +420,11 @@ for them.
        +0.070 ns, no better than release 1.3's +0.068 ns.
      - Minor
      - The plan quotes the lead over the input registers, and hold repair
-       keeps its delay cells. On the release layout the same endpoint holds
-       +0.054 ns.
-     - ``make worst-paths`` class ``SRAM inputs`` at fast (runs 41 and 45)
+       keeps its delay cells. On release 1.4's layout the same endpoint holds
+       +0.054 ns, and on release 1.5's the worst SRAM input holds +0.088 ns
+       (run 47).
+     - ``make worst-paths`` class ``SRAM inputs`` at fast (runs 41, 45 and
+       47)
    * - G-5
      - With input pins listed, the worst-path report counted each cell's
        wire step as a second step of that cell. Run 40's APB path read

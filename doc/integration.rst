@@ -4,33 +4,36 @@ Huahine-SSS integration notes
 The chip carries four Huahine-SSS macros and the line-exchange fabric between
 them. These notes give what the top level needs to place, power, clock, time
 and test the four copies from the hand-off views, beyond the interface note.
-They describe release 1.4, the layout of run 45. A figure that names no run is
-run 45's, from its sign-off at 7.69 ns or at 8.51 ns, its clock report, its
+They describe release 1.5, the layout of run 47. A figure that names no run is
+run 47's, from its sign-off at 7.69 ns or at 8.51 ns, its clock report, its
 power breakdown, its worst-path report or the check of its views.
 
-Release 1.4 is a speed grade of release 1.3. It runs ``clk`` at 7.69 ns
-(130 MHz), so a step of 39 cycles takes 300 ns where release 1.3 took 332 ns
-at 8.51 ns. Two modules were changed to close the faster clock (``hss_ring``
-and ``hss_regs``), and ``make equiv`` proves each sequentially equivalent to
-release 1.3's, so software sees no difference. The outline, pins and pin order
-are release 1.3's. Every cell was placed and routed again. The same layout is
-also signed off at 8.51 ns in a second configuration, for a top that keeps
+Release 1.5 is release 1.4's function with the halt of coupled instances
+mended. It keeps the 130 MHz speed grade that release 1.4 made of release 1.3,
+with ``clk`` at 7.69 ns, so a step of 39 cycles takes 300 ns where release 1.3
+took 332 ns at 8.51 ns. The outline, pins and pin order are release 1.4's.
+Every cell was synthesized, placed and routed again. The same layout is also
+signed off at 8.51 ns in a second configuration, for a top that keeps
 117.5 MHz. The port budgets are absolute and have not changed.
 
-The top takes the following from release 1.4 in place of release 1.3's:
+The top takes the following from release 1.5 in place of release 1.4's:
 
 - GDS, netlist and SPEF of the new layout.
-- The LEF abstract. Its pins and pin order equal release 1.3's, and its
-  obstruction now covers the whole outline.
 - Timing models at the slow and fast corners. They were written with ``clk``
   at 7.69 ns, and their arcs do not depend on the period, so they serve a top
   at either rate.
 - The insertion delay and skew at both corners (Clocks and resets below).
 
-Sign-off gave ``SIGNOFF PASS`` in both configurations, with 33 checks each
-(the record check included) and levels not applicable. Its frozen check found
-no change of pins, pin order or outline against release 1.3's layout. The goals
-of each configuration:
+The LEF abstract is byte for byte release 1.4's.
+
+At 7.69 ns sign-off gave ``SIGNOFF OPEN``, with 29 checks passed and bench,
+coverage, mutants and gatesim open, because the locked bench's run
+``test=enable`` fails there. It is listed in ``tb/pending`` with the checks
+that cannot judge while it fails (README, Release 1.5). Levels are not
+applicable. At 8.51 ns sign-off gave ``SIGNOFF PASS`` with 33 checks. The
+release bars (``signoff run --release``) fail, because items are open. The
+frozen check found no change of pins, pin order or outline against release
+1.3's layout, which release 1.4 kept. The goals of each configuration were met:
 
 .. list-table::
    :header-rows: 1
@@ -45,13 +48,13 @@ of each configuration:
      - 299.91 ns (at most 300 ns)
      - not a goal
    * - Clock network power, workload, typical
-     - 3.58 mW (at most 4.0 mW)
-     - 3.28 mW (at most 4.0 mW)
+     - 3.35 mW (at most 4.0 mW)
+     - 3.07 mW (at most 4.0 mW)
    * - Power, workload, typical
-     - 12.11 mW (at most 13.5 mW)
-     - 11.33 mW (at most 12.5 mW)
+     - 11.97 mW (at most 13.5 mW)
+     - 11.20 mW (at most 12.5 mW)
 
-`Changes from release 1.3`_ lists what differs for the top.
+`Changes from release 1.4`_ lists what differs for the top.
 
 Outline and pins
 ----------------
@@ -99,91 +102,92 @@ chip's own drop adds to ours.
      - At 7.69 ns
      - At 8.51 ns
    * - Power on the workload, typical corner, one instance
-     - 12.11 mW
-     - 11.33 mW
+     - 11.97 mW
+     - 11.20 mW
    * - Four instances
-     - 48.45 mW
-     - 45.31 mW
+     - 47.88 mW
+     - 44.79 mW
    * - Static IR drop, VDD (limit 3 % per rail)
-     - 0.0497 % (0.596 mV)
-     - 0.0448 % (0.538 mV)
+     - 0.0510 % (0.612 mV)
+     - 0.0461 % (0.553 mV)
    * - Static IR drop, VSS
-     - 0.0397 % (0.476 mV)
-     - 0.0359 % (0.431 mV)
+     - 0.0554 % (0.665 mV)
+     - 0.0501 % (0.601 mV)
 
-The rows hold 22,101 ``sg13g2_decap_8`` and 5,665 ``sg13g2_decap_4``, which
+The rows hold 22,240 ``sg13g2_decap_8`` and 5,389 ``sg13g2_decap_4``, which
 give 886.0 pF. Decap and fill leak 19.7 uW at typical.
 
 The workload is the bench run ``workload``, which takes 462.1 us at 7.69 ns
 and 480.5 us at 8.51 ns. Glitch power is not included, because sign-off takes
 the activity from a simulation without cell delays. Sign-off's own groups are
-given beside release 1.3's (run 38):
+given beside release 1.4's (run 45):
 
 .. list-table::
    :header-rows: 1
 
    * - Group (mW)
-     - Release 1.3, 8.51 ns
      - Release 1.4, 8.51 ns
-     - Release 1.4, 7.69 ns
+     - Release 1.5, 8.51 ns
+     - Release 1.5, 7.69 ns
    * - Clock network
-     - 3.049
      - 3.277
-     - 3.584
+     - 3.066
+     - 3.351
    * - Sequential
-     - 3.186
      - 3.192
-     - 3.426
+     - 3.261
+     - 3.503
    * - Combinational
-     - 1.371
      - 1.362
-     - 1.453
+     - 1.374
+     - 1.467
    * - Macro (five SRAMs)
      - 3.497
      - 3.497
      - 3.649
    * - Total
-     - 11.104
      - 11.327
-     - 12.113
+     - 11.198
+     - 11.971
    * - Of it leakage
      - 0.029
      - 0.029
      - 0.029
    * - Four instances
-     - 44.416
      - 45.309
-     - 48.453
+     - 44.794
+     - 47.885
 
-At 8.51 ns the flops, logic and SRAMs take within 0.02 mW of release 1.3's
-figures. The clock network takes 0.23 mW more, because the tree has 72 more
-buffers: 1,054 local buffers against 1,022, and 293 pads against 253, 22 of
-them at the new SRAM heads (Clocks and resets). By kind of cell (``make
-power-breakdown``, run 38's sign-off for release 1.3):
+At 8.51 ns the clock network takes 0.21 mW less than release 1.4's, and the
+tree has 83 fewer buffers: 1,019 local buffers against 1,054, and 245 pads
+against 293, 20 of them at the SRAM heads (Clocks and resets). The flops take
+0.07 mW more, with 15 more on the scan chains, and the logic and SRAMs are
+within 0.02 mW of release 1.4's figures. By kind of cell (``make
+power-breakdown``, run 45's sign-off for release 1.4):
 
 .. list-table::
    :header-rows: 1
 
    * - Kind (mW)
-     - Release 1.3, 8.51 ns
      - Release 1.4, 8.51 ns
-     - Release 1.4, 7.69 ns
+     - Release 1.5, 8.51 ns
+     - Release 1.5, 7.69 ns
    * - Clock buffers (tree, delay, dummy loads, others)
-     - 2.804 (1,333 cells)
      - 3.032 (1,405 cells)
-     - 3.315 (1,405 cells)
+     - 2.821 (1,322 cells)
+     - 3.082 (1,322 cells)
    * - Clock gates
      - 0.245
      - 0.245
      - 0.270
    * - Flops
-     - 3.186
      - 3.192
-     - 3.426
+     - 3.261
+     - 3.503
    * - Combinational
-     - 1.351
      - 1.342
-     - 1.433
+     - 1.354
+     - 1.447
    * - SRAMs
      - 3.497
      - 3.497
@@ -193,12 +197,12 @@ power-breakdown``, run 38's sign-off for release 1.3):
      - 0.020
      - 0.020
    * - Total
-     - 11.104
      - 11.327
-     - 12.113
+     - 11.198
+     - 11.971
 
 The decap was sized at ten times the capacitance switched per cycle at
-release 1.0's power (plan, Power grid). At 12.11 mW and 130 MHz it is 13.7
+release 1.0's power (plan, Power grid). At 11.97 mW and 130 MHz it is 13.9
 times, and it was kept. It is placed before detailed routing, so the router
 keeps its spacing to it, and it fills most of the free sites, so the rows hold
 little plain fill.
@@ -213,7 +217,7 @@ AND-OR (``sg13g2_a21o_1``), OR-AND-invert, a 2-input mux, XOR and two scan
 flops. Gate inputs are tied low by 116 tie cells and the gates are
 ``dont_touch``. The flops are free sinks of their region's clock, with reset
 tied inactive and scan enable tied low, off the chains. All 290 are free in
-release 1.4, and no spare output is connected. The table of every spare with
+release 1.5, and no spare output is connected. The table of every spare with
 its type and place (Huahine-SSS spare cells) is generated by ``make spares``
 from the routed database.
 
@@ -265,51 +269,51 @@ the ``sg13g2_buf_4`` of the constraints at the pin and the late derate
      - Skew
      - Mean at the registers (sign-off)
    * - ``clk``, slow, 1.08 V, 125 C
-     - 2.106 ns
-     - 1.622 ns
-     - 0.485 ns
-     - 1.861 ns
+     - 2.202 ns
+     - 1.687 ns
+     - 0.515 ns
+     - 1.882 ns
    * - ``clk``, fast, 1.32 V, -40 C
-     - 0.842 ns
-     - 0.642 ns
-     - 0.200 ns
-     - 0.741 ns
+     - 0.851 ns
+     - 0.672 ns
+     - 0.179 ns
+     - 0.744 ns
    * - ``apb_clk``, slow
-     - 0.992 ns
-     - 0.948 ns
-     - 0.044 ns
-     - 0.922 ns
+     - 0.977 ns
+     - 0.856 ns
+     - 0.121 ns
+     - 0.883 ns
    * - ``apb_clk``, fast
-     - 0.403 ns
-     - 0.385 ns
-     - 0.019 ns
-     - 0.375 ns
+     - 0.399 ns
+     - 0.348 ns
+     - 0.051 ns
+     - 0.361 ns
 
 The tree does not depend on the rate, and sign-off gives the same mean
-arrivals in both configurations. ``clk`` has 4,286 sinks, five of them SRAM
+arrivals in both configurations. ``clk`` has 4,301 sinks, five of them SRAM
 clock pins, and ``apb_clk`` 101. The 58 spare flops count as sinks like any
 other flop.
 
 From release 1.4 on, each SRAM clock pin has a head of its own beside the pin,
 padded so that the SRAM is clocked 0.2 to 0.31 ns ahead of the latest register
 head at placement (plan, Clock tree). The lead gives the SRAM read stage the
-time it needs at 7.69 ns (+0.359 ns on the worst read path at slow). It also
+time it needs at 7.69 ns (+0.325 ns on the worst read path at slow). It also
 raises the skew over flops and SRAM pins. The earliest ``clk`` sink at both
-corners is now the clock pin of ``u_coef_store.u_sram_w0_d1``, and the skew at
-slow is 0.485 ns where release 1.3 had 0.294 ns. Routed, the leads are larger
+corners is the clock pin of ``u_coef_store.u_sram_w1_d1``, and the skew at
+slow is 0.515 ns where release 1.3 had 0.294 ns. Routed, the leads are larger
 than the placement figure (design review G-1). The latest sink is
-``u_ring.g_wave[2].wave_q[6]`` at slow and
-``g_upper_lanes.u_lane_7/row_carry_q[2]`` at fast. The worst clock pin slew is
-80.6 ps at typical, against sign-off's 150 ps.
+``u_regs.g_threshold[7].stored[7]`` at slow and
+``u_regs.g_threshold[7].stored[11]`` at fast. The worst clock pin slew is
+92.1 ps at typical, against sign-off's 150 ps.
 
 The tree below each clock gate is the project's own. Every flop clock pin
 sits four cells below the trunk, and every SRAM clock pin is driven by its
 head or that head's last pad. The tree builder only joins the ports to the
-130 gates and 31 heads of free sinks (five of them at the SRAMs) with 58
-buffers. The 1,054 local buffers are sized for 80 ps of slew at typical.
-Heads that were early against the latest register head carry 293
-``sg13g2_buf_1`` pads on 161 heads, 22 of the pads at the SRAM heads. The tree
-has no delay buffers and no dummy loads.
+130 gates and 29 heads of free sinks (five of them at the SRAMs) with 58
+buffers. The 1,019 local buffers are sized for 80 ps of slew at typical.
+Of the 159 heads, those that were early against the latest register head
+carry 245 ``sg13g2_buf_1`` pads, 20 of them at the SRAM heads. The tree has no
+delay buffers and no dummy loads.
 
 The timing models carry the macro's clock tree inside every arc
 (``write_timing_model`` times each setup, hold and clock-to-output from the
@@ -317,9 +321,9 @@ edge at the ``clk`` or ``apb_clk`` pin). The top times the macro from the
 arrival at its clock pin and must add nothing for the tree inside. It must not
 put a ``set_clock_latency`` on the macro's pin or add the insertion delay above
 to the models' arcs, or the tree would be counted twice. At the slow corner,
-for example, ``probe_valid`` rises 3.127 ns after the edge at ``clk`` in the
-block without derates (1.766 ns clock arrival, 0.704 ns clock-to-Q, 0.657 ns
-to the pin), and the slow model gives 3.127 ns at 10 fF (views check). The
+for example, ``probe_valid`` rises 2.693 ns after the edge at ``clk`` in the
+block without derates (1.602 ns clock arrival, 0.357 ns clock-to-Q, 0.733 ns
+to the pin), and the slow model gives 2.693 ns at 10 fF (views check). The
 models also give the tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, which a timer adds to no path and which OpenROAD's
 tree builder takes as the pin's insertion delay. These are rising edges
@@ -332,20 +336,20 @@ without derates:
      - Slow model, min / max
      - Fast model, min / max
    * - ``clk``
-     - 1.376 / 1.837 ns
-     - 0.564 / 0.755 ns
+     - 1.433 / 1.923 ns
+     - 0.589 / 0.759 ns
    * - ``apb_clk``
-     - 0.822 / 0.864 ns
-     - 0.341 / 0.359 ns
+     - 0.743 / 0.859 ns
+     - 0.309 / 0.358 ns
 
 The minimum of ``clk`` is an SRAM clock pin, so it lies further below the
 maximum than in release 1.3 (1.553 / 1.833 ns at slow).
 
 The models assume an ideal edge at ``clk``. The pin loads the top with
-83.6 fF (slow model), and a slower edge makes the internal tree later. On
+84.3 fF (slow model), and a slower edge makes the internal tree later. On
 the tree builder's tree of run 10 the latest register moved out at slow by
 30, 53, 92 and 152 ps for an edge of 0.05, 0.1, 0.2 and 0.4 ns at the pin.
-This was not measured again on release 1.3's or release 1.4's tree. The top
+This was not measured again on the trees of releases 1.3 to 1.5. The top
 should drive ``clk`` with an edge of 0.1 ns or less, or add the difference to
 its margin.
 
@@ -360,13 +364,13 @@ Line fabric
 Every step exchanges one beat per enabled line pair in each direction, in
 pair order. With delay 1, our step ``n+1`` needs the partner's step ``n``
 outputs. Both instances offer their first beat 24 cycles after their step
-starts. Our step stays at 39 cycles when the partner's last beat of the step
-reaches ``wave_in`` within 5 cycles of our own first beat. With both pairs
-enabled the second beat leaves one cycle after the first, so the fabric
+starts, and the interface note (Latencies) gives how soon after our own first
+beat the partner's set must be taken to keep the step at 39 cycles. With both
+pairs enabled the second beat leaves one cycle after the first, so the fabric
 latency from one instance's ``wave_out`` to the other's ``wave_in`` must be at
-most 4 cycles (30.8 ns at 7.69 ns, 34.0 ns at 8.51 ns), or 5 cycles with one
-pair. Each further cycle of latency lengthens every step by one cycle, and
-with a delay of 2 or more the latency is hidden.
+most 5 cycles (38.5 ns at 7.69 ns, 42.6 ns at 8.51 ns), 6 with pair 0 alone
+and 8 with pair 1 alone. Each further cycle of latency lengthens every step by
+one cycle, and with a delay of 2 or more the latency is hidden.
 
 The partner may run ahead. ``wave_in_ready`` holds it back before it can
 overwrite a ring slot that a pending read needs, so the fabric must hold a
@@ -382,13 +386,25 @@ The line pairs change as the interface note specifies (Changing the enabled
 pairs). A change of the pairs in force restarts the inbound side at the step
 that brings it into force, every line end of an enabled pair reads zero until
 its delay is reached again, and no count runs while no pair is enabled. Beats
-carry no step tag, so both ends of every pair must change together. The safe
-way is to write ``RUN`` = 0 to every instance concerned, wait until each shows
-``BUSY`` = 0 at the same ``STEP_COUNT`` and every outbound beat has been
-taken, write ``LINE_ENABLE`` on each and write ``RUN`` = 1 to each in any
-order. Between steps ``wave_in_ready`` stays low while a written change waits,
-so an instance that runs first cannot have its first new beat taken under the
-old pairs. The fabric must hold a beat that is not taken. A partner that keeps
+carry no step tag, so both ends of every pair must change together, at one
+step count. Software does it in three steps:
+
+#. Write ``RUN`` = 0 to every instance concerned and wait until each shows
+   ``BUSY`` = 0. A halting step does not wait for a partner's set, so each
+   instance comes to rest within about one step of its write, but the counts
+   may differ by up to the largest delay.
+#. Run each instance that is behind the highest count ``N`` alone, with
+   ``STEP_PERIOD`` raised so that software can write ``RUN`` = 0 between two
+   of its step starts once ``STEP_COUNT`` shows ``N``, then restore
+   ``STEP_PERIOD``.
+#. Wait until every outbound beat has been taken, write ``LINE_ENABLE`` on
+   each and write ``RUN`` = 1 to each in any order.
+
+The interface note gives the exact rule (Changing the enabled pairs) and
+what ``STATE_c`` shows while a halted instance still waits for a set (Run,
+halt and start). Between steps ``wave_in_ready`` stays low while a written
+change waits, so an instance that runs first cannot have its first new beat
+taken under the old pairs. The fabric must hold a beat that is not taken. A partner that keeps
 running with the old pairs is not supported (design review C-1 and C-3).
 
 Port timing
@@ -412,10 +428,10 @@ The budgets count from the mean clock arrival at the macro's registers, at
 either rate. Every output leaves from a register. The gate inputs and the wave
 data are captured in registers at the macro edge. ``wave_in_valid`` and
 ``wave_out_ready`` act in the cycle they arrive. Each also enables clock
-gates (the ring's two entry gates, ``u_wave_out.u_output_gate``) whose clock
-pins lie about 0.96 ns before that mean arrival at slow with sign-off's
-derates. These gate enables are the worst ``wave_*`` inputs (design review
-G-2).
+gates (the ring's two entry gates, ``u_wave_out.u_output_gate``), whose clock
+pins sit on the trunk well before that mean arrival (design review G-2). The
+worst ``wave_*`` input is ``wave_in_valid`` into the ring's accept count
+(``u_ring.accept_lead_q[8]``), and no gate enable is among the five worst.
 
 The worst slack of each port class at slow and at fast, from ``make
 worst-paths`` on the parasitics of each sign-off run. Hold does not depend on
@@ -429,32 +445,32 @@ the rate. Both runs of the report reproduced sign-off's worst setup and hold.
      - Setup, slow, 8.51 ns
      - Hold, fast
    * - ``wave_*`` in (4.3 ns)
-     - +0.810 ns
-     - +1.630 ns
-     - +0.159 ns
+     - +1.021 ns
+     - +1.841 ns
+     - +0.110 ns
    * - ``wave_*`` out (4.3 ns)
-     - +1.881 ns
-     - +2.701 ns
-     - +0.161 ns
+     - +1.580 ns
+     - +2.400 ns
+     - +0.142 ns
    * - ``gate_*`` in (3.4 ns)
-     - +2.241 ns
-     - +3.061 ns
-     - +0.121 ns
+     - +2.187 ns
+     - +3.007 ns
+     - +0.115 ns
    * - ``probe_*`` out (3.8 ns)
-     - +2.124 ns
-     - +2.944 ns
-     - +0.200 ns
+     - +2.414 ns
+     - +3.234 ns
+     - +0.184 ns
    * - ``apb_*`` in (9 ns)
-     - +8.851 ns
-     - +8.851 ns
-     - +0.083 ns
+     - +8.841 ns
+     - +8.841 ns
+     - +0.085 ns
    * - ``apb_*`` out (9 ns)
-     - +10.048 ns
-     - +10.048 ns
-     - +0.139 ns
+     - +10.032 ns
+     - +10.032 ns
+     - +0.128 ns
    * - APB crossing into ``clk`` (one compute period)
-     - +0.480 ns
-     - +1.300 ns
+     - +0.506 ns
+     - +1.326 ns
      - not reported
 
 Sign-off's slack in each mode and corner:
@@ -467,30 +483,30 @@ Sign-off's slack in each mode and corner:
      - Typical
      - Fast
    * - ``func``, setup at 7.69 ns
-     - +0.286 ns
-     - +1.718 ns
-     - +2.217 ns
+     - +0.325 ns
+     - +1.817 ns
+     - +2.266 ns
    * - ``func``, setup at 8.51 ns
-     - +1.106 ns
-     - +2.538 ns
-     - +3.037 ns
+     - +1.145 ns
+     - +2.637 ns
+     - +3.086 ns
    * - ``func``, hold, both rates
-     - +0.266 ns
-     - +0.137 ns
-     - +0.054 ns
+     - +0.256 ns
+     - +0.146 ns
+     - +0.074 ns
    * - ``shift``, setup, both rates
-     - +24.688 ns
-     - +26.693 ns
-     - +27.825 ns
+     - +25.054 ns
+     - +26.915 ns
+     - +27.970 ns
    * - ``shift``, hold, both rates
-     - +0.268 ns
-     - +0.150 ns
-     - +0.078 ns
+     - +0.256 ns
+     - +0.146 ns
+     - +0.074 ns
 
-The worst setup path at 7.69 ns runs between registers, from
-``u_sequencer.element_column[0]`` to ``u_lane_0/element_q[7]``. The worst hold
-path at fast ends at an SRAM address input (``u_coef_store.write_address_q[4]``
-to ``A_ADDR[4]`` of ``u_coef_store.u_sram_w0_d0``).
+The worst setup path at 7.69 ns is the ring SRAM's read, from ``A_DOUT[5]`` of
+``u_ring.u_sram`` to ``u_ring.g_wave[2].wave_q[5]``. The worst hold path at
+fast runs from ``scan_in[2]`` to the scan data input of
+``u_regs.g_line_end[2].stored[8]``.
 
 The timing models carry the macro's own 5 % on-chip variation in their
 setup and hold arcs. ``write_timing_model`` sets the block's derates aside, so
@@ -511,34 +527,34 @@ The largest margin now carried per group, in ps:
      - Setup, fast
      - Hold, fast
    * - ``apb_*``
-     - 85.2
-     - 85.2
-     - 35.0
-     - 35.0
+     - 89.1
+     - 89.1
+     - 36.4
+     - 36.4
    * - ``wave_*``
-     - 132.5
-     - 133.2
-     - 53.9
-     - 53.9
+     - 153.1
+     - 129.3
+     - 63.6
+     - 52.6
    * - ``gate_*``
-     - 134.4
-     - 134.4
-     - 54.3
-     - 54.3
+     - 136.4
+     - 136.4
+     - 54.1
+     - 54.1
    * - ``scan_*``
-     - 128.4
-     - 128.4
-     - 53.0
-     - 53.0
+     - 132.8
+     - 132.8
+     - 53.9
+     - 53.9
    * - ``rst_n``
-     - 120.1
-     - 120.1
-     - 50.3
-     - 50.3
+     - 94.0
+     - 94.0
+     - 39.0
+     - 39.0
 
 Clock-to-output arcs stay as written, because the top's late derate applies
 to them. With 5 % they come within 2 ps of the block's derated arrival, but
-the latest change can be up to 1.35 ps early (``wave_*``, slow), from the
+the latest change can be up to 1.62 ps early (``probe_*``, slow), from the
 wire resistance to the pin. The clock tree paths in the models
 (``min_clock_tree_path``, ``max_clock_tree_path``) are not derated.
 
@@ -578,9 +594,9 @@ hides hold misses at the top.
      - ``write_sdc`` after reading each mode's constraints
 
 The abstract and the two timing models are also committed in ``views/``,
-where they equal run 45's byte for byte. Sign-off's ``rebuilt`` check holds
+where they equal run 47's byte for byte. Sign-off's ``rebuilt`` check holds
 them equal to the built views (Liberty figures within 1 %), and it passed in
-both configurations of run 45. The models are written from the functional
+both configurations. The models are written from the functional
 constraints with ``set_driving_cell`` turned off, since the writer would
 otherwise count the clock port's driver into every arc and the top would count
 its own driver a second time, and their setup and hold arcs are then raised
@@ -598,7 +614,7 @@ fails), and the clock tree paths. ``make views-check-fault`` shows it failing
 on a LEF pin moved to another layer, on a Metal2 obstruction cut back to
 release 1.3's strip, on a fast model that is the slow one renamed, on the
 writer's model without the derates, and on one hold arc lowered by 10 ps. On
-run 45's views the check passed with no failure. The differences that it does
+run 47's views the check passed with no failure. The differences that it does
 not count as failures are the ideal clock edge, the clock tree paths without
 derates, and these:
 
@@ -631,7 +647,7 @@ stitched by placement after global placement:
      - Ports
    * - 0 to 6
      - ``clk``
-     - 604, 604, 604, 605, 604, 604, 604
+     - 606, 607, 606, 606, 606, 607, 606
      - ``scan_in[0:6]``, ``scan_out[0:6]``
    * - 7
      - ``apb_clk``
@@ -641,12 +657,12 @@ stitched by placement after global placement:
 No chain mixes the clocks, and none ends on a synchronizer's first stage.
 Shift runs with ``scan_mode`` = 1 and ``scan_en`` = 1, both clocks at 40 ns
 (mode ``shift``, ``constraints/shift.sdc``), and the longest chain takes
-605 cycles to load. The 58 spare flops are on no chain. With ``scan_mode`` = 1
+607 cycles to load. The 58 spare flops are on no chain. With ``scan_mode`` = 1
 both resets come straight from their ports, and every SRAM's ``A_MEN`` is held
 low while ``scan_en`` is high, so shift never touches the arrays. The
 shift-mode slack is in Port timing. ``make scan-flush`` shifts a pattern
 through every chain of the final netlist and compares it at the outputs.
-It passed on release 1.3's netlist (run 38) and on run 45's, 4,324 flops each.
+It passed on the final netlist with all 4,339 scan flops on the chains.
 ``make scan-flush-fault`` shows it failing on a chain with one scan input left
 open. No ATPG patterns were generated, and the capture cycle
 was not simulated.
@@ -712,13 +728,26 @@ fixed cycles. The pattern targets cells stuck at 0 or 1. Address decoder,
 coupling, retention and write-mask faults are not targeted, the bit positions
 are logical, and the pattern was not converted to a tester format.
 
+Changes from release 1.4
+------------------------
+
+Release 1.5 mends the halt of coupled instances and was built again from
+synthesis, so the top must replace every view but the LEF, which is byte
+for byte release 1.4's. A step that ends with
+``RUN`` = 0 no longer waits for a partner's set. The reads of a set that is
+missing there are owed and made once it arrives, and the next step start
+waits for them, so two instances halted in different steps both come to rest
+and can be brought to one step count (Line fabric). While ``RUN`` = 1 the
+function is release 1.4's. Outline, pins and pin order are release 1.4's.
+The layout's figures are in the README.
+
 Changes from release 1.3
 ------------------------
 
 Release 1.4 has release 1.3's function at a faster clock and was built again
 from synthesis, so the top must replace every view. Software sees no
-difference except the shorter step. Release 1.3's figures are in parentheses
-(runs 38 and 39, at 8.51 ns).
+difference except the shorter step. Release 1.4's figures are run 45's, and
+release 1.3's are in parentheses (runs 38 and 39, at 8.51 ns).
 
 - Rate: ``clk`` at 7.69 ns, a step of 299.91 ns (332 ns). The same layout is
   signed off at 8.51 ns as well.
@@ -820,13 +849,13 @@ Known weaknesses
 ----------------
 
 - Routed, the SRAM clock pins lead the registers by more than the plan's
-  0.31 ns, and the skew over flops and SRAM pins is 0.485 ns of the 0.6 ns
+  0.31 ns, and the skew over flops and SRAM pins is 0.515 ns of the 0.6 ns
   limit at slow (design review G-1). The pads are not trimmed after global
   route.
-- The lead did not improve SRAM input hold at fast, which is +0.054 ns with
-  14 SRAM inputs within 0.1 ns (design review G-4).
+- SRAM input hold at fast is +0.088 ns, with 9 SRAM inputs within the
+  0.1 ns that hold repair aims at (design review G-4).
 - The trunk's leaf buffers drive heads farther apart than the 150 um that the
-  settings aim at (design review T-3). Sign-off's slew limits hold on run 45's
+  settings aim at (design review T-3). Sign-off's slew limits hold on this
   layout.
 - A pair that stays enabled across a change of the pairs restarts with the
   others and reads zero for its delay, and a partner that keeps running with
@@ -834,9 +863,9 @@ Known weaknesses
 - The cycles around a change are checked by a directed testbench (run 31),
   which leaves out delays changing inside a checked window and a start
   command written while busy.
-- The edge rate at ``clk`` was not measured again on release 1.3's or 1.4's
-  tree.
-- Clock-to-output arcs can be up to 1.35 ps early at slow, and the clock
+- The edge rate at ``clk`` was not measured again on the trees of releases
+  1.3 to 1.5.
+- Clock-to-output arcs can be up to 1.62 ps early at slow, and the clock
   tree paths in the models are not derated.
 - The IR figure rests on the assumed 75.6 um TopMetal2 grid.
 - Fill is the chip's, and its coupling is not in the macro's timing.

@@ -174,7 +174,8 @@ specification would allow four more cycles, but release 1.4 sells the
 Incident waves for step ``n+1`` are read from the ring late in the last pass
 of step ``n`` and written into their back-buffer entries before the buffers
 swap at the next step's first XFER. Line outputs are rows of the first pass,
-so the far instance receives them about 16 cycles before our step ends.
+so the far instance receives them about 16 cycles before our step ends at
+eight lanes (about 47 at four).
 
 Stall
 -----
@@ -702,9 +703,34 @@ the lanes (6.38 ns of cells). The worst crossing path is now a data input of
 a held-input register through the read view (+0.436 ns), no longer a write
 enable.
 
-The release layout (run 45) keeps run 41's placement and clock tree and is
+Release 1.4's layout (run 45) keeps run 41's placement and clock tree and is
 routed again from global routing on, where the antenna repair now counts each
-SRAM input's wiring inside the macro (run 44). Every class stays within
-60 ps of run 41: register to register +0.286 ns, SRAM read +0.359 ns,
-``wave_*`` in +0.810 ns, the crossing +0.480 ns and the stall enables
-+1.736 ns at slow, and SRAM input hold +0.054 ns at fast.
+SRAM input's wiring inside the macro (run 44), and every class stays within
+60 ps of run 41. Release 1.5's layout (run 47) is built again from synthesis,
+and its worst path is in the SRAM read stage. The worst slacks at 7.69 ns by
+class, from ``make worst-paths``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Run 45 (release 1.4)
+     - Run 47 (release 1.5)
+   * - ``clk`` register to register, slow
+     - +0.286 ns
+     - +0.979 ns
+   * - SRAM read to capture, slow
+     - +0.359 ns
+     - +0.325 ns
+   * - ``wave_*`` in, slow
+     - +0.810 ns
+     - +1.021 ns
+   * - ``apb_clk`` to ``clk``, slow
+     - +0.480 ns
+     - +0.506 ns
+   * - Stall register to clock-gate enables, slow
+     - +1.736 ns
+     - +2.172 ns
+   * - SRAM inputs, hold at fast
+     - +0.054 ns
+     - +0.088 ns

@@ -62,7 +62,7 @@ while a run fails, so the run and these checks went into ``tb/pending``.
 Layout
 ------
 
-The flow ran from synthesis at 8 threads (variant ``h1``, 31,400 cells
+The flow ran from synthesis at 8 threads (variant ``h1``, 31,395 cells
 synthesized against 31,284), global route with no overflow and a worst slack
 of +0.14 ns at the flow's corner, detailed route clean after one antenna
 pass (5 diodes inserted). Sign-off at 7.69 ns::

@@ -6,12 +6,61 @@ vector of states, incident line waves and held inputs by a 16 x 16 matrix
 chosen from 32 coefficient sets by the switch state, rounds the sums to 18
 bits and sends them on as next states, outgoing waves and probe samples.
 Eight MAC lanes share a 128-bit coefficient word every cycle, so a step takes
-39 cycles of the compute clock: 300 ns at release 1.4's 130 MHz (7.69 ns).
+39 cycles of the compute clock: 300 ns at 130 MHz (7.69 ns).
 Coefficients and thresholds arrive over APB4, waves over a valid/ready stream
 each way, and gate signals with a strobe. The macro holds five 512x64 SRAMs
 and about 31,000 synthesized cells.
 
-![Routed layout of release 1.4](runs/44-release-1.4-layout.png)
+![Routed layout of release 1.5](runs/47-release-1.5-layout.png)
+
+## Release 1.5
+
+Release 1.5 mends the halt of coupled instances. Apart from the halt it is
+release 1.4's function, and it keeps release 1.4's clock, outline, pins and
+pin order. It was built again from synthesis.
+`make release` from a clean checkout of commit 489e33a (run 47) gave
+`SIGNOFF PASS` at 8.51 ns and `SIGNOFF OPEN` at 7.69 ns, where the locked
+bench's run `test=enable` fails and the coverage, mutant and gate-level
+checks that need every run to pass are listed in `tb/pending`. Release 1.5
+is therefore not signed off at 7.69 ns, and the release bars, which allow
+nothing open, fail. Every other check passed.
+
+- In release 1.4 a step always waited at its last column for the inbound
+  set that the next step's incident waves need, even with `RUN` = 0. Two
+  instances halted in different steps then never came to rest: the later
+  one waited for a set that its halted partner would never send, with
+  `BUSY` = 1 (design review H-1).
+- A step that ends with `RUN` = 0 now never waits for a set. The ring owes
+  the reads of a set that is missing there and makes them once the set has
+  been taken, while halted too, then loads the front buffer again. The next
+  step start waits for them, and `wave_in_ready` stays open for the owed set
+  while a pair change waits. The interface note (Run, halt and start) says
+  what `STATE_c` shows meanwhile.
+- The interface note (Changing the enabled pairs) and the integration notes
+  (Line fabric) give the procedure that brings halted instances to one step
+  count before the pairs change: the instances behind run alone with a
+  raised `STEP_PERIOD` until `STEP_COUNT` shows the highest count.
+- `make coupled` joins two instances through a fabric with a latency of two
+  cycles, halts them with the writes in different steps at delays 1 and 2,
+  brings them to one count, changes the pairs and runs again, and checks
+  every beat, probe word and final register of both against the model at
+  7.69 and 8.51 ns. Each instance came to rest within 80 cycles of its write.
+  On release 1.4's RTL the later instance stays busy (`make coupled-fault`).
+- With `RUN` held at 1 the ring, the sequencer and the state vector are
+  proved sequentially equivalent to release 1.3's, as are release 1.4's
+  (`make equiv`), so the change shows only in a halt.
+- The locked bench's run `test=enable` halts one segment at 7.69 ns while
+  the bench's partner is late with a set, and reads `STATE_2` before that
+  set arrives: it expects the waves of a set that a halting step no longer
+  waits for. At 8.51 ns the same run passes. Coverage, mutants and both
+  gate-level runs cannot be judged while a run fails, so they are open
+  with it.
+- Run without `test=enable` in a scratch copy of the tree (not a sign-off),
+  the locked bench kept 100 % coverage and caught 26 of 30 mutants and 18 of
+  20 in control at 7.69 ns. Sign-off at 8.51 ns caught 28 of 30 and 18 of 20.
+  The new control survivor, mutant 101, lets the ring owe a read during a
+  pipeline stall. It changes only when the next step may start, which no
+  test measures.
 
 ## Release 1.4
 
@@ -23,7 +72,8 @@ keeps 117.5 MHz. The port budgets are unchanged. `make release` from a
 clean checkout of commit 4eb4a83 gave `SIGNOFF PASS` in both
 configurations, 33 checks each with the goals of 1.4 met, every project
 check passed, and the release bars passed (run 45). Release 1.4 is that
-layout, byte for byte the one of run 44.
+layout, byte for byte the one of run 44. Release 1.5 keeps all of the
+following.
 
 - Release 1.3's routed layout was timed at 7.69 ns first (`make retime`, run
   40). It failed in two classes: `wave_in_valid` by 0.570 ns (6 endpoints),
@@ -57,30 +107,33 @@ layout, byte for byte the one of run 44.
   now reads a copy of the SRAM's LEF whose input gate areas are lowered by
   that wiring, so that the repair sees the whole ratio, and the check traces
   a gate inside an SRAM through the macro's wiring to the pin that its net
-  reaches (run 44). The release layout has no antenna marker at all.
+  reaches (run 44). Release 1.4's layout has no antenna marker at all, and
+  release 1.5's has 8 markers at 2 gates, worst ratio 203.5 (run 47).
 
 Power on the workload at the typical corner, sign-off's figures, with the
-split by kind from `make power-breakdown` (release 1.3 from run 38, release
-1.4 from run 45):
+split by kind from `make power-breakdown` (release 1.4 from run 45, release
+1.5 from run 47):
 
-| Kind | 1.3 at 117.5 MHz | 1.4 at 117.5 MHz | 1.4 at 130 MHz |
-|---|---|---|---|
-| Clock buffers | 2.80 mW (1,333 cells) | 3.03 mW (1,405 cells) | 3.32 mW |
-| Clock gates | 0.24 mW | 0.24 mW | 0.27 mW |
-| Clock network, sign-off's group | 3.05 mW | 3.28 mW | 3.58 mW |
-| Flops | 3.19 mW | 3.19 mW | 3.43 mW |
-| Combinational | 1.35 mW | 1.34 mW | 1.43 mW |
-| SRAMs | 3.50 mW | 3.50 mW | 3.65 mW |
-| Ties, diodes, decap and fill | 0.02 mW | 0.02 mW | 0.02 mW |
-| Total, one instance | 11.10 mW | 11.33 mW | 12.11 mW |
-| Total, four instances | 44.42 mW | 45.31 mW | 48.45 mW |
+| Kind | 1.4 at 117.5 MHz | 1.4 at 130 MHz | 1.5 at 117.5 MHz | 1.5 at 130 MHz |
+|---|---|---|---|---|
+| Clock buffers | 3.03 mW (1,405 cells) | 3.32 mW | 2.82 mW (1,322 cells) | 3.08 mW |
+| Clock gates | 0.24 mW | 0.27 mW | 0.24 mW | 0.27 mW |
+| Clock network, sign-off's group | 3.28 mW | 3.58 mW | 3.07 mW | 3.35 mW |
+| Flops | 3.19 mW | 3.43 mW | 3.26 mW | 3.50 mW |
+| Combinational | 1.34 mW | 1.43 mW | 1.35 mW | 1.45 mW |
+| SRAMs | 3.50 mW | 3.65 mW | 3.50 mW | 3.65 mW |
+| Ties, diodes, decap and fill | 0.02 mW | 0.02 mW | 0.02 mW | 0.02 mW |
+| Total, one instance | 11.33 mW | 12.11 mW | 11.20 mW | 11.97 mW |
+| Total, four instances | 45.31 mW | 48.45 mW | 44.79 mW | 47.88 mW |
 
-The SRAM heads and 40 more pads add 72 clock cells and 0.23 mW at the same
-rate.
+Against release 1.3 (run 38), the SRAM heads and 40 more pads add 72 clock
+cells and 0.23 mW at 117.5 MHz.
 
-## Rebuilding releases 1.0 to 1.3
+## Rebuilding releases 1.0 to 1.4
 
-Main builds release 1.4 only. Release 1.3 is rebuilt from commit cb6077e in
+Main builds release 1.5 only. Release 1.4 is rebuilt from commit 4eb4a83 in
+a clean clone with `make release`, as run 45 did; its bench and cases equal
+today's locked ones. Release 1.3 is rebuilt from commit cb6077e in
 a clean clone with `make release`, which reproduced run 38's layout in run
 39; its bench and cases equal today's locked ones, so its lock check passes.
 Releases 1.1 and 1.2 are rebuilt from commit 86cd762 in a clean clone with
@@ -90,42 +143,49 @@ compares the bench in their `tb/` with today's locked bench, which is
 release 1.2's, so it fails there (at 86cd762, 8 of 80 locked files differ or
 are missing). The other checks at those commits do not read the lock.
 Release 1.2 is release 1.1's layout with a metal-only ECO (run 29), release
-1.1 release 1.0's outline and pins with a new layout (run 26), and release
-1.3 a new layout of release 1.2's function (run 38).
+1.1 release 1.0's outline and pins with a new layout (run 26), release 1.3
+a new layout of release 1.2's function (run 38), release 1.4 a new layout of
+it at 7.69 ns (run 45) and release 1.5 a new layout with the mended halt
+(run 47).
 
 ## Targets and results
 
-Release 1.3 from runs 38 and 39 (commits f2c13e3 and dfee4b1), release 1.4
-from run 45 (`make release` from a clean checkout of commit 4eb4a83, signed
-off at both rates), unless the row says otherwise. Run 44 built the same
-layout in the working build. Release 1.4 meets every target.
+Release 1.4 from run 45 (`make release` from a clean checkout of commit
+4eb4a83, signed off at both rates), release 1.5 from run 47 (`make release`
+from a clean checkout of commit 489e33a), unless the row says otherwise. Runs
+44 and 46 built the same layouts in the working build. Release 1.4 meets
+every target. Release 1.5 meets every target except coverage and mutants at
+7.69 ns, which its open sign-off items leave unjudged. Their figures at that
+rate come only from the scratch run of run 46 without `test=enable` (100 %
+coverage, 26 of 30 mutants and 18 of 20 in control). At 8.51 ns sign-off
+passed coverage and caught 28 of 30 and 18 of 20.
 
-| Target | Limit | Release 1.3 | Release 1.4 |
+| Target | Limit | Release 1.4 | Release 1.5 |
 |---|---|---|---|
-| Compute clock, setup, `func` (slow / typical / fast) | 7.69 ns (1.4), 8.51 ns (1.3) | +0.250 / +1.651 / +2.454 ns at 8.51 ns | +0.286 / +1.718 / +2.217 ns at 7.69 ns; +1.106 / +2.538 / +3.037 ns at 8.51 ns |
-| Hold, `func` (slow / typical / fast) | 0.05 ns uncertainty | +0.227 / +0.124 / +0.068 ns | +0.266 / +0.137 / +0.054 ns |
-| Scan shift, `shift` at 40 ns |  | setup +23.95 ns (slow), hold +0.074 ns (fast) | setup +24.69 ns (slow), hold +0.078 ns (fast) |
-| Step time (`bench_step_cycles * period_ns`) | at most 300 ns (1.4) | 332 ns | 299.91 ns |
-| APB crossing (`make worst-paths`) | one compute period | +0.554 ns at 8.51 ns | +0.480 ns at 7.69 ns, +1.300 ns at 8.51 ns |
-| Port budgets (`make worst-paths`) | wave 4.3, gate 3.4, probe 3.8, APB 9 ns | worst +0.250 ns (`wave_*` in) | worst +0.810 ns at 7.69 ns (`wave_*` in), +1.630 ns at 8.51 ns |
+| Compute clock, setup, `func` (slow / typical / fast) | 7.69 ns, and 8.51 ns in the second configuration | +0.286 / +1.718 / +2.217 ns at 7.69 ns; +1.106 / +2.538 / +3.037 ns at 8.51 ns | +0.325 / +1.817 / +2.266 ns at 7.69 ns; +1.145 / +2.637 / +3.086 ns at 8.51 ns |
+| Hold, `func` (slow / typical / fast) | 0.05 ns uncertainty | +0.266 / +0.137 / +0.054 ns | +0.256 / +0.146 / +0.074 ns |
+| Scan shift, `shift` at 40 ns |  | setup +24.69 ns (slow), hold +0.078 ns (fast) | setup +25.05 ns (slow), hold +0.074 ns (fast) |
+| Step time (`bench_step_cycles * period_ns`) | at most 300 ns | 299.91 ns | 299.91 ns |
+| APB crossing (`make worst-paths`) | one compute period | +0.480 ns at 7.69 ns, +1.300 ns at 8.51 ns | +0.506 ns at 7.69 ns, +1.326 ns at 8.51 ns |
+| Port budgets (`make worst-paths`) | wave 4.3, gate 3.4, probe 3.8, APB 9 ns | worst +0.810 ns at 7.69 ns (`wave_*` in), +1.630 ns at 8.51 ns | worst +1.021 ns at 7.69 ns (`wave_*` in), +1.841 ns at 8.51 ns |
 | Step loop (step cycles minus 256 / lanes), bench `workload` | at most 11 | 7 (`step_cycles` 39) | 7 (`step_cycles` 39) |
 | Lanes, bench `workload` | at least 4 | 8 | 8 |
-| Insertion delay, every flop and SRAM clock pin (`make clock-report`) | at most 2.7 ns | 2.106 ns slow, 0.855 ns fast | 2.106 ns slow, 0.842 ns fast |
-| Clock skew, same pins | at most 0.6 ns | 0.294 ns slow, 0.143 ns fast | 0.485 ns slow, 0.200 ns fast |
-| Clock pin slew, typical | at most 150 ps | 83.6 ps | 80.6 ps |
-| Clock network power, workload, typical | at most 4.0 mW | 3.05 mW | 3.58 mW at 130 MHz, 3.28 mW at 117.5 MHz |
-| Power, workload, typical | at most 13.5 mW at 130 MHz (1.4), 12.5 mW at 117.5 MHz | 11.10 mW | 12.11 mW at 130 MHz, 11.33 mW at 117.5 MHz |
-| Static IR drop, fed at the chip grid's crossings | 3 % per rail | 0.046 % (0.56 mV) | 0.050 % (0.60 mV) at 130 MHz |
-| Outline, pins, pin order | die area 2,479,305 um2; equal to the release before | equal to 1.2 (`[frozen]`) | equal to 1.3 (`[frozen]`), LEF pins byte for byte 1.3's |
-| Starting utilization (`scripts/check_targets.tcl`) | 53 % | 53.14 % | 53.11 % |
+| Insertion delay, every flop and SRAM clock pin (`make clock-report`) | at most 2.7 ns | 2.106 ns slow, 0.842 ns fast | 2.202 ns slow, 0.851 ns fast |
+| Clock skew, same pins | at most 0.6 ns | 0.485 ns slow, 0.200 ns fast | 0.515 ns slow, 0.179 ns fast |
+| Clock pin slew, typical | at most 150 ps | 80.6 ps | 92.1 ps |
+| Clock network power, workload, typical | at most 4.0 mW | 3.58 mW at 130 MHz, 3.28 mW at 117.5 MHz | 3.35 mW at 130 MHz, 3.07 mW at 117.5 MHz |
+| Power, workload, typical | at most 13.5 mW at 130 MHz, 12.5 mW at 117.5 MHz | 12.11 mW at 130 MHz, 11.33 mW at 117.5 MHz | 11.97 mW at 130 MHz, 11.20 mW at 117.5 MHz |
+| Static IR drop, fed at the chip grid's crossings | 3 % per rail | 0.050 % (0.60 mV) at 130 MHz | 0.055 % (0.67 mV, VSS) at 130 MHz |
+| Outline, pins, pin order | die area 2,479,305 um2; equal to the release before | equal to 1.3 (`[frozen]`), LEF pins byte for byte 1.3's | equal to 1.4 (`[frozen]`), LEF byte for byte 1.4's |
+| Starting utilization (`scripts/check_targets.tcl`) | 53 % | 53.11 % | 53.19 % |
 | Aspect ratio | 1.5 | 1.501 | 1.501 |
-| Cells | about 30,000 | 31,309 synthesized, 39,840 placed, 609,232 um2 | 31,284 synthesized, 39,904 placed, 610,410 um2 |
-| Decap, spares | at least 886 pF and 290 spares | 886.0 pF; 290 spares in 29 groups | 886.0 pF; 290 spares in the same 29 groups (`doc/spares.rst`) |
+| Cells | about 30,000 | 31,284 synthesized, 39,904 placed, 610,410 um2 | 31,395 synthesized, 39,909 placed, 611,150 um2 |
+| Decap, spares | at least 886 pF and 290 spares | 886.0 pF; 290 spares in the same 29 groups (`doc/spares.rst`) | 886.0 pF; 290 spares in the same 29 groups |
 | DRC (main and extra rules), LVS | clean | clean | clean |
-| Antennas, stricter deck (`make antenna`) | ratio at most 220 | worst 202.6 | no marker (221.3 on the first 1.4 layout, run 41) |
-| Coverage | 90 % lines and branches | 100 % / 100 % | 100 % / 100 % |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 at 7.69 ns; 27 of 30, 19 of 20 at 8.51 ns |
-| SRAM production pattern (`make arraytest`, CI) | every reachable bit at 0 and 1 | 100 % of each coefficient SRAM, 56.25 % of the ring SRAM | same, at 7.69 ns |
+| Antennas, stricter deck (`make antenna`) | ratio at most 220 | no marker (221.3 on the first 1.4 layout, run 41) | worst 203.5 (8 markers at 2 gates) |
+| Coverage | 90 % lines and branches | 100 % / 100 % | open at 7.69 ns (100 % / 100 % in run 46's scratch run); 100 % / 100 % at 8.51 ns |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 at 7.69 ns; 27 of 30, 19 of 20 at 8.51 ns | open at 7.69 ns (26 of 30, 18 of 20 in run 46's scratch run); 28 of 30, 18 of 20 at 8.51 ns |
+| SRAM production pattern (`make arraytest`, CI) | every reachable bit at 0 and 1 | 100 % of each coefficient SRAM, 56.25 % of the ring SRAM, at 7.69 ns | same, on 1.5's RTL at 7.69 ns (`make arraytest`, 194,606 `clk` cycles) |
 
 The macro is one flat level, so there is no hierarchy whose flat timing the
 project would have to check on top of sign-off's. Run records are in `runs/`,
@@ -134,16 +194,31 @@ with the table in `runs/runs.rst`, and the sign-off figures in
 
 ## Open, weak or not checked
 
+- Release 1.5 is not signed off at 7.69 ns. `tb/pending` lists the locked
+  bench's run `test=enable`, which reads `STATE_c` after a halt before its
+  own partner's late set is in, and coverage, mutants and the two
+  gate-level runs of `test=enable`, which sign-off cannot judge while that
+  run fails. The locked bench would need that halt to wait for the set, or
+  to read `STATE_c` once the set is in. Until it changes, the mutant and
+  coverage figures at 7.69 ns come only from a scratch run without
+  `test=enable` (run 46).
+- The coupled test (`make coupled`) runs two instances on one clock, with
+  one fabric latency (2 cycles) and one coefficient set, and watches an
+  owed read for 3,000 cycles. It does not measure the cycle in which the
+  front buffer is loaded again after an owed read, nor the start of the
+  first step after one, so mutant 101 survives. A halt during a coefficient
+  write stall, an instance at four lanes and more than two instances were
+  not tried.
+- The procedure that brings halted instances to one count rests on software
+  writing `RUN` = 0 within `STEP_PERIOD` cycles of reading the count. The
+  macro gives no single step of its own.
 - The flow's copy of the SRAM LEF corrects the antenna repair for the
   macro's inner wiring, which the kit gives on Metal2 only, and the
   stricter antenna check traces only gates inside an SRAM through their net.
   Where that net meets the SRAM's outline at more than one point, all are
   printed but only the first is looked up for the pin name. A marker in a
   standard cell is still put on the input pin nearest to it.
-- Hold at fast is +0.054 ns on the release layout (run 45), below release
-  1.3's +0.068 ns, at an SRAM address input, with 14 SRAM inputs within
-  0.1 ns. It meets sign-off's limit, which carries 0.05 ns of uncertainty.
-- The function is release 1.2's, so its open items stay: a pair that stays
+- Apart from the halt the function is release 1.2's, so its open items stay: a pair that stays
   enabled across a change restarts with the others and reads zero for its
   delay, and a partner that keeps running with the old pairs is not
   supported (design review C-1, C-3). The directed check of the cycles
@@ -151,34 +226,39 @@ with the table in `runs/runs.rst`, and the sign-off figures in
   checked window and a start command written while busy, reads `LINE_ERROR`
   only at the end of a trial, and runs one seed under Verilator only.
 - Each SRAM's pads aim at the latest register head less 0.2 ns, not at its
-  own capture flops. On the release layout the worst read path's SRAM leads
-  its capture flops by only 0.01 ns (the stage holds +0.359 ns), while the
-  earliest SRAM pin sets the skew at 0.485 ns at slow, 0.115 ns inside the
-  limit (design review G-1, runs 41 and 45). Trimming the pads per SRAM
-  after global route is not built.
+  own capture flops. On release 1.5's layout the SRAM read stage is the
+  worst setup class (+0.325 ns, the ring SRAM), and the earliest SRAM pin
+  sets the skew at 0.515 ns at slow, 0.085 ns inside the limit (design
+  review G-1, run 47). Trimming the pads per SRAM after global route is not
+  built.
 - The tree builder clusters no heads, so some trunk buffers drive gates up
   to 1 mm away, and the pads bring every other head up to that late branch
   (design review T-3). A free group of a few sinks still gets a head of its
   own (T-4). The pads delay the registers and not their gate's own clock
-  pin, so gate enables lose that delay: the stall enables hold +1.736 ns at
-  7.69 ns (G-3) and the ring's entry gate enables are the worst `wave_*`
-  input at +0.810 ns (G-2, run 45).
+  pin, so gate enables lose that delay: the stall enables hold +2.172 ns at
+  7.69 ns (G-3, run 47). On release 1.4 the ring's entry gate enables were
+  the worst `wave_*` input (G-2, run 45). On release 1.5 that class holds
+  +1.021 ns at a register.
 - The spare flops stay on the free clock. A spare clock gate with its enable
   tied low would stop their clock in timing too, since the timer takes tie
   cells as constants, and leave them unclocked (plan, Spare cells).
 - The tree judge's total power reads above sign-off's (14.28 against
   12.11 mW on run 41's activity), so only its clock figure is used.
-- At 7.69 ns the mutant run passes at its bar, 26 of 30: mutant 28 (the
-  crossing's acknowledge without reset) survives the locked bench, which
-  catches it at 8.51 ns. `make reset-abort` kills it at both rates, but
-  only through the interface note's rule that the first access after a
-  refusal takes the cycles of an isolated access at the same clock phase,
-  in 14 of 11,396 trials at 7.69 ns. Of the other survivors, two are proved
-  equivalent (`make proofs`), and one changes only a latency that the
-  interface note leaves open (run 15).
+- In the scratch mutant run at 7.69 ns (run 46) the bench stands at the
+  bar, 26 of 30: mutant 28 (the crossing's acknowledge without reset)
+  survives the locked bench, which catches it at 8.51 ns. `make
+  reset-abort` kills it at both rates, but only through the interface
+  note's rule that the first access after a refusal takes the cycles of an
+  isolated access at the same clock phase, in 14 of 11,396 trials at
+  7.69 ns. Of the other survivors, two are proved equivalent (`make
+  proofs`), and mutant 9 (`u_apb_cdc.pending` inverted) adds an `apb_clk`
+  cycle to some accesses (run 15). The interface note now bounds isolated,
+  back-to-back and post-reset accesses, and whether mutant 9 keeps those
+  bounds was not checked.
 - The equivalence of the changed modules with release 1.3's (`make equiv`)
   matches registers by name and puts a deterministic stand-in in place of
-  the SRAM.
+  the SRAM. For the ring, the sequencer and the state vector it holds only
+  with `RUN` at 1, so it says nothing of a halt.
 - Ring SRAM bits 36 to 63 are never used, so no functional pattern reaches
   them. The production pattern targets stuck-at cells only and was not
   converted to a tester format.
@@ -205,10 +285,11 @@ It regenerates the test cases and compares them with `tests/cases`, runs the
 `signoff` groups lock, design, bench, coverage and mutants, and lock, design
 and bench of the 8.51 ns configuration, measures the SRAM production pattern
 (`make arraytest`), runs the directed checks of the cycles around a change
-of the line pairs (`make edges`) and of APB accesses aborted by a compute
-reset (`make reset-abort`), runs the two mutant equivalence proofs (`make
-proofs`) and the equivalence of the modules changed since release 1.3
-(`make equiv`), takes the flow through global placement with its own checks
+of the line pairs (`make edges`), of APB accesses aborted by a compute
+reset (`make reset-abort`) and of two coupled instances halted and brought
+to one step count (`make coupled`), runs the two mutant equivalence proofs
+(`make proofs`) and the equivalence of the modules changed since release
+1.3 (`make equiv`), takes the flow through global placement with its own checks
 of the constraints and supplies, runs `signoff run --early` on the placed
 database, checks the floorplan and scan targets on the detailed placement,
 and runs the four-state reset simulation. It took 15 minutes at 4 threads on
@@ -221,7 +302,8 @@ chain flush, the four-state reset check, the clock report at both corners,
 the floorplan and scan targets, the views check, the stricter antenna check,
 the worst-path report and the power breakdown at both rates, the directed
 pair-change check and the clock tree picture, and fails if any of them
-fails. `make release` runs `signoff --release` at 7.69 ns after it.
+fails. `make release` runs `signoff --release` at 7.69 ns after it, which
+fails on release 1.5 while `tb/pending` holds items.
 `make retime` times a sign-off run's layout at another compute period
 (`RETIME_PERIOD`, run 40).
 
@@ -239,7 +321,7 @@ has a target that shows it failing on a bad input: `xcheck-fault`,
 `targets-spare-fault`, `clock-report-fault`, `views-check-fault`,
 `antenna-fault`, `arraytest-fault`, `proofs-fault`, `edges-fault`,
 `power-breakdown-fault`, `clock-tree-png-fault`, `judge-tree-fault`,
-`annotation-fault`, `reset-abort-fault`, `equiv-fault`.
+`annotation-fault`, `reset-abort-fault`, `coupled-fault`, `equiv-fault`.
 
 Tools that the project needs, as installed on the build machine:
 OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, the IHP SG13G2
@@ -252,12 +334,13 @@ project's sign-off.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | Self-checking testbench and the APB4 port assertions |
+| `tb/` | Self-checking testbench and the APB4 port assertions (locked), and the bench items left open |
 | `model/` | Python reference model and case generators |
 | `tests/cases/` | Generated test cases |
 | `tests/arraytest/` | Measurement of the SRAM production pattern |
 | `tests/enable_edges/` | Directed check of the ready, raise and restart cycles around a change of the line pairs |
 | `tests/reset_abort/` | Directed check of APB accesses aborted by a compute reset |
+| `tests/coupled_halt/` | Directed test of two coupled instances halted, brought to one step count and run on other pairs |
 | `tests/equiv/` | Equivalence of changed modules with an earlier release |
 | `tests/clock_tree/`, `tests/annotation/` | Fault inputs for the clock tree picture and the parasitics guard |
 | `tests/proofs/` | Equivalence proofs of two surviving mutants |
