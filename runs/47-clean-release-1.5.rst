@@ -79,4 +79,8 @@ The SRAM read stage is now the worst setup class, at the ring SRAM's
 The skew at slow rose from 0.485 to 0.515 ns, set again by the earliest
 SRAM clock pin (design review G-1).
 
-Not run here: ``make coupled``, which CI runs.
+After the run, both configurations ran again with ``--record`` in the same
+clone (``SIGNOFF OPEN`` with 28 checks passed and ``SIGNOFF PASS`` with 32,
+record not applicable), and ``runs/signoff.csv`` now holds this layout's
+figures. Not run here: ``make coupled``, which CI runs (``.ci/run`` passed on
+a clean clone of cf2b1c0 in 12 minutes at 4 threads).

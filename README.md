@@ -292,8 +292,8 @@ to one step count (`make coupled`), runs the two mutant equivalence proofs
 1.3 (`make equiv`), takes the flow through global placement with its own checks
 of the constraints and supplies, runs `signoff run --early` on the placed
 database, checks the floorplan and scan targets on the detailed placement,
-and runs the four-state reset simulation. It took 15 minutes at 4 threads on
-a clean clone of 7c687e4.
+and runs the four-state reset simulation. It took 12 minutes at 4 threads on
+a clean clone of cf2b1c0, with an empty HOME.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS, writes the
 hand-off views, runs the full `signoff` at 7.69 ns and, in a second
