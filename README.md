@@ -208,7 +208,9 @@ with the table in `runs/runs.rst`, and the sign-off figures in
   front buffer is loaded again after an owed read, nor the start of the
   first step after one, so mutant 101 survives. A halt during a coefficient
   write stall, an instance at four lanes and more than two instances were
-  not tried.
+  not tried, nor a pair change written during a run whose halt then leaves
+  a read owed, the case for which `wave_in_ready` stays open while reads
+  are owed.
 - The procedure that brings halted instances to one count rests on software
   writing `RUN` = 0 within `STEP_PERIOD` cycles of reading the count. The
   macro gives no single step of its own.
