@@ -83,7 +83,9 @@ Cell area                     610,410 um2                  611,150 um2
 Wire                          2.28 m                       2.27 m
 ============================  ===========================  ===========================
 
-The worst setup path is now the ring SRAM's read, ``A_DOUT[5]`` to
+The layout is byte for byte run 47's, so ``47-release-1.5-layout.png`` and
+``47-release-1.5-clock-tree.png`` show it. The worst setup path is now the
+ring SRAM's read, ``A_DOUT[5]`` to
 ``u_ring.g_wave[2].wave_q[5]``, and the worst hold at fast runs from
 ``scan_in[2]`` to a ``LINE_END_2`` register.
 

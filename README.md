@@ -185,7 +185,7 @@ passed coverage and caught 28 of 30 and 18 of 20.
 | Antennas, stricter deck (`make antenna`) | ratio at most 220 | no marker (221.3 on the first 1.4 layout, run 41) | worst 203.5 (8 markers at 2 gates) |
 | Coverage | 90 % lines and branches | 100 % / 100 % | open at 7.69 ns (100 % / 100 % in run 46's scratch run); 100 % / 100 % at 8.51 ns |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 at 7.69 ns; 27 of 30, 19 of 20 at 8.51 ns | open at 7.69 ns (26 of 30, 18 of 20 in run 46's scratch run); 28 of 30, 18 of 20 at 8.51 ns |
-| SRAM production pattern (`make arraytest`, CI) | every reachable bit at 0 and 1 | 100 % of each coefficient SRAM, 56.25 % of the ring SRAM, at 7.69 ns | same, on 1.5's RTL at 7.69 ns (`make arraytest`, 194,606 `clk` cycles) |
+| SRAM production pattern (`make arraytest`, CI) | every reachable bit at 0 and 1 | 100 % of each coefficient SRAM, 56.25 % of the ring SRAM, at 7.69 ns | same, on 1.5's RTL at 7.69 ns (`make arraytest` on the RTL of 489e33a, 194,606 `clk` cycles, and in CI on cf2b1c0) |
 
 The macro is one flat level, so there is no hierarchy whose flat timing the
 project would have to check on top of sign-off's. Run records are in `runs/`,
