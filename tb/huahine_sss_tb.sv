@@ -773,6 +773,7 @@ module huahine_sss_tb;
     int window_base;
     int count;
     int entry;
+    int needed_sets;
     logic [31:0] data;
     bit error;
     longint limit;
@@ -954,6 +955,18 @@ module huahine_sss_tb;
     if (probes_seen != count * segment_probes)
       fail($sformatf("%0d probe words after %0d steps, expected %0d", probes_seen, count, count * segment_probes));
     if (markers != count) fail($sformatf("%0d step markers after %0d steps", markers, count));
+
+    // A step that ends with RUN = 0 does not wait for the partner's sets. The reads of a set that is missing then
+    // are made once it is in, and the front buffer is loaded again, so the registers are read only after the
+    // partner has completed every set up to the one for the last step, and a margin later.
+    needed_sets = idle_change && !change_written ? old_sets : count - (inbound_changed ? change_step : 0);
+    if ((inbound_changed ? change_pairs : segment_pairs) != 0) begin
+      limit = cycle + 50000;
+      while (sets_sent < needed_sets && cycle < limit) @(posedge clk);
+      if (sets_sent < needed_sets)
+        fail($sformatf("the partner completed %0d sets after a halt at step %0d, not %0d", sets_sent, count, needed_sets));
+      settle(32);
+    end
 
     // registers against the model at the step where the solver halted
     entry = window_base + (count - target) * 18;
