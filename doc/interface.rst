@@ -494,7 +494,10 @@ to back and sets it, and so does a stall longer than the period.
 The wait before a step start uses the ``STEP_PERIOD`` copied at the previous
 step start or start command. A start command ends the wait for the step timer,
 so the first step follows at once. Setting ``RUN`` after a halt, or a start
-command, never sets ``OVERRUN`` by itself.
+command, never sets ``OVERRUN`` by itself, except with ``STEP_PERIOD`` =
+0xFFFF: the timer then stays at the period, so once 65,535 cycles have passed
+since the last step start, or after a start command, a step that cannot start
+at once after ``RUN`` is set sets ``OVERRUN``.
 
 Clearing ``RUN`` during a step lets that step finish, with its beats and probe
 words, and starts no further step. Such a step never waits for an inbound
@@ -510,8 +513,9 @@ that. Setting ``RUN`` again continues with the next step number, and that
 step starts once the owed reads are made.
 
 After a halt ``STATE_c`` shows the vector that the next step will use. A
-column taken from a line end whose read is still owed shows that line end's
-wave of the step just finished until the set is in. The front buffer is
+column taken from a line end whose read is still owed shows the last wave
+read from the ring for that line end, which is undefined after a reset, until
+the set is in. The front buffer is
 loaded again about ten cycles after the set's last beat is taken. A start
 command drops owed reads.
 
