@@ -456,4 +456,6 @@ for them.
        interface note gives a procedure that brings halted instances to one
        count with a raised ``STEP_PERIOD``.
      - ``make coupled`` (delay 1 and 2, writes in different steps, fails on
-       release 1.4's RTL: ``make coupled-fault``)
+       release 1.4's RTL: ``make coupled-fault``); the locked bench's run
+       ``test=enable``, which halts while its partner is late with a set
+       (sign-off, run 49)

@@ -4,8 +4,9 @@ Huahine-SSS integration notes
 The chip carries four Huahine-SSS macros and the line-exchange fabric between
 them. These notes give what the top level needs to place, power, clock, time
 and test the four copies from the hand-off views, beyond the interface note.
-They describe release 1.5, the layout of run 47. A figure that names no run is
-run 47's, from its sign-off at 7.69 ns or at 8.51 ns, its clock report, its
+They describe release 1.5, the layout of run 47, which run 49 built again
+from a clean checkout and signed off. A figure that names no run is run
+47's, from its sign-off at 7.69 ns or at 8.51 ns, its clock report, its
 power breakdown, its worst-path report or the check of its views.
 
 Release 1.5 is release 1.4's function with the halt of coupled instances
@@ -26,14 +27,11 @@ The top takes the following from release 1.5 in place of release 1.4's:
 
 The LEF abstract is byte for byte release 1.4's.
 
-At 7.69 ns sign-off gave ``SIGNOFF OPEN``, with 29 checks passed and bench,
-coverage, mutants and gatesim open, because the locked bench's run
-``test=enable`` fails there. It is listed in ``tb/pending`` with the checks
-that cannot judge while it fails (README, Release 1.5). Levels are not
-applicable. At 8.51 ns sign-off gave ``SIGNOFF PASS`` with 33 checks. The
-release bars (``signoff run --release``) fail, because items are open. The
-frozen check found no change of pins, pin order or outline against release
-1.3's layout, which release 1.4 kept. The goals of each configuration were met:
+Sign-off gave ``SIGNOFF PASS`` at 7.69 ns and at 8.51 ns, with 33 checks
+each (run 49). Levels are not applicable. The release bars (``signoff run
+--release``) passed. The frozen check found no change of pins, pin order or
+outline against release 1.3's layout, which release 1.4 kept. The goals of
+each configuration were met:
 
 .. list-table::
    :header-rows: 1

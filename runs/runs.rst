@@ -484,3 +484,23 @@ Runs
      - 0
      - 0
      - 611,150 cell area
+   * - 48 release 1.5's working layout signed off with the current locked bench
+     - 2026-12-26
+     - 74fa6b9 (working build, variant h1)
+     - SIGNOFF PASS at 7.69 ns (33 checks): bench 16/16, coverage 100 % / 100 %, gatesim 24/24, mutants 26/30, 18/20; figures equal run 47's
+     - +0.325 (slow, sign-off)
+     - 0.00
+     - +0.074 (fast, sign-off)
+     - 0
+     - 0
+     - 611,150 cell area
+   * - 49 make release of release 1.5 from a clean checkout of 58ec52d
+     - 2026-12-26
+     - 58ec52d (clean clone)
+     - SIGNOFF PASS at 7.69 and 8.51 ns (33 checks each; mutants 26/30, 18/20 and 27/30, 18/20), every project check passed, release bars PASS; views, pin and spare tables and clock tree picture byte for byte run 47's
+     - +0.325 (slow, sign-off)
+     - 0.00
+     - +0.074 (fast, sign-off)
+     - 0
+     - 0
+     - 611,150 cell area

@@ -9,7 +9,7 @@ huahine_sss,exceptions,12
 huahine_sss,hold_slack_ns,0.074344
 huahine_sss,max_delays_ns,47.69
 huahine_sss,period_ns,7.69
-huahine_sss,power_mw,11.9711
+huahine_sss,power_mw,11.9678
 huahine_sss,setup_slack_ns,0.325315
 huahine_sss,step_loop_cycles,7
 huahine_sss,step_time_ns,299.91
@@ -26,7 +26,7 @@ huahine_sss_8.51,exceptions,12
 huahine_sss_8.51,hold_slack_ns,0.074344
 huahine_sss_8.51,max_delays_ns,48.51
 huahine_sss_8.51,period_ns,8.51
-huahine_sss_8.51,power_mw,11.1985
+huahine_sss_8.51,power_mw,11.1953
 huahine_sss_8.51,setup_slack_ns,1.14532
 huahine_sss_8.51,step_loop_cycles,7
 huahine_sss_8.51,synth_cells,31395

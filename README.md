@@ -18,12 +18,11 @@ and about 31,000 synthesized cells.
 Release 1.5 mends the halt of coupled instances. Apart from the halt it is
 release 1.4's function, and it keeps release 1.4's clock, outline, pins and
 pin order. It was built again from synthesis.
-`make release` from a clean checkout of commit 489e33a (run 47) gave
-`SIGNOFF PASS` at 8.51 ns and `SIGNOFF OPEN` at 7.69 ns, where the locked
-bench's run `test=enable` fails and the coverage, mutant and gate-level
-checks that need every run to pass are listed in `tb/pending`. Release 1.5
-is therefore not signed off at 7.69 ns, and the release bars, which allow
-nothing open, fail. Every other check passed.
+`make release` from a clean checkout of commit 489e33a built its layout
+(run 47). `make release` from a clean checkout of commit 58ec52d, with the
+same RTL, constraints and flow, built that layout again and gave
+`SIGNOFF PASS` at 7.69 ns and at 8.51 ns, 33 checks each, passed every
+project check and passed the release bars (run 49).
 
 - In release 1.4 a step always waited at its last column for the inbound
   set that the next step's incident waves need, even with `RUN` = 0. Two
@@ -49,18 +48,16 @@ nothing open, fail. Every other check passed.
 - With `RUN` held at 1 the ring, the sequencer and the state vector are
   proved sequentially equivalent to release 1.3's, as are release 1.4's
   (`make equiv`), so the change shows only in a halt.
-- The locked bench's run `test=enable` halts one segment at 7.69 ns while
-  the bench's partner is late with a set, and reads `STATE_2` before that
-  set arrives: it expects the waves of a set that a halting step no longer
-  waits for. At 8.51 ns the same run passes. Coverage, mutants and both
-  gate-level runs cannot be judged while a run fails, so they are open
-  with it.
-- Run without `test=enable` in a scratch copy of the tree (not a sign-off),
-  the locked bench kept 100 % coverage and caught 26 of 30 mutants and 18 of
-  20 in control at 7.69 ns. Sign-off at 8.51 ns caught 28 of 30 and 18 of 20.
-  The new control survivor, mutant 101, lets the ring owe a read during a
-  pipeline stall. It changes only when the next step may start, which no
-  test measures.
+- The locked bench's run `test=enable` halts one segment while the bench's
+  partner is late with a set. It checks `STATUS`, `STATE_c` and `CTRL` once
+  the partner has completed every set up to the one for the last step that
+  ran, and 32 cycles more. It passes at both rates, on the RTL and on the
+  synthesized and final netlists.
+- Sign-off keeps 100 % line and branch coverage and caught 26 of 30 mutants
+  and 18 of 20 in control at 7.69 ns, 27 of 30 and 18 of 20 at 8.51 ns
+  (run 49). The new control survivor, mutant 101, lets the ring owe a read
+  during a pipeline stall. It changes only when the next step may start,
+  which no test measures.
 
 ## Release 1.4
 
@@ -131,7 +128,8 @@ cells and 0.23 mW at 117.5 MHz.
 
 ## Rebuilding releases 1.0 to 1.4
 
-Main builds release 1.5 only. Release 1.4 is rebuilt from commit 4eb4a83 in
+Main builds release 1.5 only, with `make release` in a clean clone, as run
+49 did. Release 1.4 is rebuilt from commit 4eb4a83 in
 a clean clone with `make release`, as run 45 did; its bench and cases equal
 today's locked ones. Release 1.3 is rebuilt from commit cb6077e in
 a clean clone with `make release`, which reproduced run 38's layout in run
@@ -152,13 +150,11 @@ it at 7.69 ns (run 45) and release 1.5 a new layout with the mended halt
 
 Release 1.4 from run 45 (`make release` from a clean checkout of commit
 4eb4a83, signed off at both rates), release 1.5 from run 47 (`make release`
-from a clean checkout of commit 489e33a), unless the row says otherwise. Runs
-44 and 46 built the same layouts in the working build. Release 1.4 meets
-every target. Release 1.5 meets every target except coverage and mutants at
-7.69 ns, which its open sign-off items leave unjudged. Their figures at that
-rate come only from the scratch run of run 46 without `test=enable` (100 %
-coverage, 26 of 30 mutants and 18 of 20 in control). At 8.51 ns sign-off
-passed coverage and caught 28 of 30 and 18 of 20.
+from a clean checkout of commit 489e33a) and, for coverage and mutants, run
+49 (`make release` from a clean checkout of commit 58ec52d, which built the
+same layout again and signed it off at both rates), unless the row says
+otherwise. Runs 44 and 46 built the same layouts in the working
+build. Both releases meet every target.
 
 | Target | Limit | Release 1.4 | Release 1.5 |
 |---|---|---|---|
@@ -183,9 +179,9 @@ passed coverage and caught 28 of 30 and 18 of 20.
 | Decap, spares | at least 886 pF and 290 spares | 886.0 pF; 290 spares in the same 29 groups (`doc/spares.rst`) | 886.0 pF; 290 spares in the same 29 groups |
 | DRC (main and extra rules), LVS | clean | clean | clean |
 | Antennas, stricter deck (`make antenna`) | ratio at most 220 | no marker (221.3 on the first 1.4 layout, run 41) | worst 203.5 (8 markers at 2 gates) |
-| Coverage | 90 % lines and branches | 100 % / 100 % | open at 7.69 ns (100 % / 100 % in run 46's scratch run); 100 % / 100 % at 8.51 ns |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 at 7.69 ns; 27 of 30, 19 of 20 at 8.51 ns | open at 7.69 ns (26 of 30, 18 of 20 in run 46's scratch run); 28 of 30, 18 of 20 at 8.51 ns |
-| SRAM production pattern (`make arraytest`, CI) | every reachable bit at 0 and 1 | 100 % of each coefficient SRAM, 56.25 % of the ring SRAM, at 7.69 ns | same, on 1.5's RTL at 7.69 ns (`make arraytest` on the RTL of 489e33a, 194,606 `clk` cycles, and in CI on cf2b1c0) |
+| Coverage | 90 % lines and branches | 100 % / 100 % | 100 % / 100 % at 7.69 and 8.51 ns |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 at 7.69 ns; 27 of 30, 19 of 20 at 8.51 ns | 26 of 30, 18 of 20 at 7.69 ns; 27 of 30, 18 of 20 at 8.51 ns |
+| SRAM production pattern (`make arraytest`, CI) | every reachable bit at 0 and 1 | 100 % of each coefficient SRAM, 56.25 % of the ring SRAM, at 7.69 ns | same, on 1.5's RTL at 7.69 ns (`make arraytest` in CI on 58ec52d, 194,635 `clk` cycles) |
 
 The macro is one flat level, so there is no hierarchy whose flat timing the
 project would have to check on top of sign-off's. Run records are in `runs/`,
@@ -194,14 +190,6 @@ with the table in `runs/runs.rst`, and the sign-off figures in
 
 ## Open, weak or not checked
 
-- Release 1.5 is not signed off at 7.69 ns. `tb/pending` lists the locked
-  bench's run `test=enable`, which reads `STATE_c` after a halt before its
-  own partner's late set is in, and coverage, mutants and the two
-  gate-level runs of `test=enable`, which sign-off cannot judge while that
-  run fails. The locked bench would need that halt to wait for the set, or
-  to read `STATE_c` once the set is in. Until it changes, the mutant and
-  coverage figures at 7.69 ns come only from a scratch run without
-  `test=enable` (run 46).
 - The coupled test (`make coupled`) runs two instances on one clock, with
   one fabric latency (2 cycles) and one coefficient set, and watches an
   owed read for 3,000 cycles. It does not measure the cycle in which the
@@ -246,17 +234,22 @@ with the table in `runs/runs.rst`, and the sign-off figures in
   cells as constants, and leave them unclocked (plan, Spare cells).
 - The tree judge's total power reads above sign-off's (14.28 against
   12.11 mW on run 41's activity), so only its clock figure is used.
-- In the scratch mutant run at 7.69 ns (run 46) the bench stands at the
-  bar, 26 of 30: mutant 28 (the crossing's acknowledge without reset)
-  survives the locked bench, which catches it at 8.51 ns. `make
-  reset-abort` kills it at both rates, but only through the interface
-  note's rule that the first access after a refusal takes the cycles of an
-  isolated access at the same clock phase, in 14 of 11,396 trials at
-  7.69 ns. Of the other survivors, two are proved equivalent (`make
-  proofs`), and mutant 9 (`u_apb_cdc.pending` inverted) adds an `apb_clk`
-  cycle to some accesses (run 15). The interface note now bounds isolated,
-  back-to-back and post-reset accesses, and whether mutant 9 keeps those
-  bounds was not checked.
+- In sign-off's mutant run at 7.69 ns (run 49) the bench stands at the
+  bar, 26 of 30, with survivors 3, 9, 15 and 28, and 92 and 101 in control.
+  At 8.51 ns mutants 3, 9, 15, 92 and 101 survive. Mutant 9 was caught
+  there by the earlier locked bench (run 47) and survives the current one,
+  which waits longer after a halt; which run caught it before was not
+  traced. Mutant 28 (the crossing's acknowledge without reset) survives the
+  locked bench at 7.69 ns, which catches it at 8.51 ns. `make reset-abort`
+  kills it at both rates, but only through the interface note's rule that
+  the first access after a refusal takes the cycles of an isolated access
+  at the same clock phase, in 14 of 11,396 trials at 7.69 ns. Mutants 3 and 92 are proved
+  equivalent (`make proofs`). Mutant 9 (`u_apb_cdc.pending` inverted) adds
+  an `apb_clk` cycle to some accesses (run 15). The interface note now
+  bounds isolated, back-to-back and post-reset accesses, and whether mutant
+  9 keeps those bounds was not checked. Mutant 15 brings a new largest
+  delay to `wave_in_ready` one cycle early, which the interface note's
+  bound allows (run 15). Mutant 101 is described under Release 1.5.
 - The equivalence of the changed modules with release 1.3's (`make equiv`)
   matches registers by name and puts a deterministic stand-in in place of
   the SRAM. For the ring, the sequencer and the state vector it holds only
@@ -294,8 +287,8 @@ to one step count (`make coupled`), runs the two mutant equivalence proofs
 1.3 (`make equiv`), takes the flow through global placement with its own checks
 of the constraints and supplies, runs `signoff run --early` on the placed
 database, checks the floorplan and scan targets on the detailed placement,
-and runs the four-state reset simulation. It took 12 minutes at 4 threads on
-a clean clone of cf2b1c0, with an empty HOME.
+and runs the four-state reset simulation. It took 22 minutes at 4 threads on
+a clean clone of 58ec52d, with an empty HOME, beside run 49's layout flow.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS, writes the
 hand-off views, runs the full `signoff` at 7.69 ns and, in a second
@@ -305,7 +298,7 @@ the floorplan and scan targets, the views check, the stricter antenna check,
 the worst-path report and the power breakdown at both rates, the directed
 pair-change check and the clock tree picture, and fails if any of them
 fails. `make release` runs `signoff --release` at 7.69 ns after it, which
-fails on release 1.5 while `tb/pending` holds items.
+passed on release 1.5 (run 49).
 `make retime` times a sign-off run's layout at another compute period
 (`RETIME_PERIOD`, run 40).
 
@@ -336,7 +329,7 @@ project's sign-off.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | Self-checking testbench and the APB4 port assertions (locked), and the bench items left open |
+| `tb/` | Self-checking testbench and the APB4 port assertions (locked), and the list of bench items left open (`tb/pending`, empty) |
 | `model/` | Python reference model and case generators |
 | `tests/cases/` | Generated test cases |
 | `tests/arraytest/` | Measurement of the SRAM production pattern |
