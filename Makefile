@@ -3,12 +3,26 @@ CONFIG := signoff/huahine_sss.toml
 CONFIG_851 := signoff/huahine_sss_8.51.toml
 export NUM_CORES ?= 8
 
-.PHONY: test ci cases check-cases function function-8.51 early xcheck xcheck-fault arraytest arraytest-fault
+.PHONY: test ci ci-checks ci-layout cases check-cases function function-8.51 early xcheck xcheck-fault arraytest arraytest-fault
 
 # CONTINUOUS INTEGRATION
-test: ci
+# The test command runs the layout part (the flow through placement with its checks) beside the other checks, each
+# part in a serial make of its own. It prints the layout part's log after the other checks and fails if either part
+# fails. `make ci` runs both parts one after the other.
+test:
+	mkdir -p build
+	$(MAKE) --no-print-directory ci-layout > build/ci-layout.log 2>&1 & layout=$$!; \
+	$(MAKE) --no-print-directory ci-checks; checks=$$?; \
+	wait $$layout; layout_status=$$?; \
+	cat build/ci-layout.log; \
+	echo "ci: checks exit $$checks, layout part exit $$layout_status"; \
+	[ $$checks -eq 0 ] && [ $$layout_status -eq 0 ]
 
-ci: check-cases function function-8.51 arraytest edges reset-abort coupled proofs equiv ci-flow early targets xcheck
+ci: ci-checks ci-layout
+
+ci-checks: check-cases function function-8.51 arraytest edges reset-abort coupled proofs equiv xcheck
+
+ci-layout: ci-flow early targets
 
 # MODEL AND CASES
 cases:

@@ -34,5 +34,8 @@ figures line equals run 47's (setup +0.325 ns, hold +0.074 ns, power
   control (survivors 92 and 101), the same survivors as run 46's scratch
   run without ``test=enable``.
 
+The layout is run 47's, so ``47-release-1.5-layout.png`` and
+``47-release-1.5-clock-tree.png`` show it.
+
 Not run here: the 8.51 ns configuration, the project checks of ``make
 signoff`` and the release bars. Run 49 ran them on a clean build.

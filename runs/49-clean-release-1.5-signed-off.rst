@@ -16,7 +16,8 @@ what is committed from it. The LEF abstract and both timing models equal
 routed database equal ``doc/pins.rst`` and ``doc/spares.rst``, and the clock
 tree picture equals ``47-release-1.5-clock-tree.png`` byte for byte. The
 timing, power and size figures below equal run 47's as its record gives
-them. The pictures of this layout are run 47's.
+them. So ``47-release-1.5-layout.png`` and ``47-release-1.5-clock-tree.png``
+show this layout.
 
 The two sign-off configurations ran side by side::
 

@@ -284,11 +284,14 @@ of the line pairs (`make edges`), of APB accesses aborted by a compute
 reset (`make reset-abort`) and of two coupled instances halted and brought
 to one step count (`make coupled`), runs the two mutant equivalence proofs
 (`make proofs`) and the equivalence of the modules changed since release
-1.3 (`make equiv`), takes the flow through global placement with its own checks
-of the constraints and supplies, runs `signoff run --early` on the placed
-database, checks the floorplan and scan targets on the detailed placement,
-and runs the four-state reset simulation. It took 22 minutes at 4 threads on
-a clean clone of 58ec52d, with an empty HOME, beside run 49's layout flow.
+1.3 (`make equiv`) and the four-state reset simulation (`make ci-checks`).
+Beside these, in a make of its own whose log it prints at the end, it takes
+the flow through global placement with its own checks of the constraints and
+supplies, runs `signoff run --early` on the placed database and checks the
+floorplan and scan targets on the detailed placement (`make ci-layout`). It
+fails if either part fails. Run one after the other (`make ci`), the two
+parts took 25 minutes at 8 threads on a clean clone of e772703, with an
+empty HOME.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS, writes the
 hand-off views, runs the full `signoff` at 7.69 ns and, in a second
