@@ -289,9 +289,9 @@ Beside these, in a make of its own whose log it prints at the end, it takes
 the flow through global placement with its own checks of the constraints and
 supplies, runs `signoff run --early` on the placed database and checks the
 floorplan and scan targets on the detailed placement (`make ci-layout`). It
-fails if either part fails. Run one after the other (`make ci`), the two
-parts took 25 minutes at 8 threads on a clean clone of e772703, with an
-empty HOME.
+fails if either part fails. It took 16 minutes at 8 threads on a clean clone
+of e775218, with an empty HOME. Run one after the other on e772703, the two
+parts took 25 minutes.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS, writes the
 hand-off views, runs the full `signoff` at 7.69 ns and, in a second
